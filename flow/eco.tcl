@@ -191,28 +191,102 @@ proc split_loads {block} {
 set split_buffer BUFx6f_ASAP7_75t_L
 
 # A pin left without an access point stops the router (DRT-1231), also on a
-# net that no edit touched. That net loses its wire too and the route runs
-# again.
+# net that no edit touched. The error that reaches Tcl carries only the
+# message number, so the router's output is read for the pins; their nets
+# lose their wires too and the route runs again.
 proc route {block drt_args} {
   set attempts 4
   for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-    if {![catch {detailed_route {*}$drt_args} message]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$drt_args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
       return
     }
-    if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    set pins [lsort -unique [lmap {- pin_name} \
+      [regexp -all -inline {Pin (\S+) does not have access point} $text] {set pin_name}]]
+    if {[llength $pins] == 0} {
       error $message
     }
-    set iterm [$block findITerm [string map {\\ {}} $pin_name]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error $message
+    foreach pin_name $pins {
+      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "$message on $pin_name, which has no net"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      utl::warn FLW 927 "eco: $pin_name has no access point, [$net getName] is routed again"
     }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    utl::warn FLW 927 "eco: $pin_name has no access point, [$net getName] is routed again"
   }
   utl::error FLW 928 "eco: detailed routing stopped $attempts times on pins without access points"
+}
+
+# The Vt flavours of an ASAP7 cell share one layout: same size, same pin
+# shapes. Swapping a cell on a failing path to a faster flavour therefore
+# moves nothing and reroutes nothing, and the extracted parasitics stay
+# valid. Cells of the clock network and registers are left alone, so the
+# tree's arrivals do not change.
+proc faster_master {master} {
+  if {![regexp {^(.+_ASAP7_75t_)(R|L)$} [$master getName] -> stem vt]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $stem[dict get {R L L SL} $vt]]
+}
+
+proc data_cell {inst} {
+  set master [$inst getMaster]
+  if {[$master isSequential] || [string match ICG* [$master getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# cells on the paths that end below the target slack (ps), with a faster flavour
+proc swap_candidates {block target} {
+  set insts {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $target \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL" || ![data_cell $inst] || [faster_master [$inst getMaster]] eq "NULL"} {
+        continue
+      }
+      dict set insts [$inst getName] $inst
+    }
+  }
+  return [dict values $insts]
+}
+
+# One Vt step a round for every cell on a failing path, until setup meets
+# the flow's margin or no cell is left to swap. Returns the swapped cells.
+proc vt_swap {block target rounds} {
+  set swapped {}
+  for {set round 1} {$round <= $rounds && [sta::worst_slack -max] < $target} {incr round} {
+    set insts [swap_candidates $block $target]
+    if {[llength $insts] == 0} {
+      break
+    }
+    foreach inst $insts {
+      set master [faster_master [$inst getMaster]]
+      replace_cell [get_cells [escape [$inst getName]]] [lindex [get_lib_cells [$master getName]] 0]
+      dict set swapped [$inst getName] [$master getName]
+    }
+    utl::info FLW 929 [format "eco: Vt round %d, %d cells swapped, setup %.1f ps" \
+      $round [llength $insts] [sta::worst_slack -max]]
+  }
+  return $swapped
 }
 
 set eco_start [clock seconds]
@@ -224,10 +298,22 @@ set repair_design [expr {[any_failing $before 4] || [any_failing $before 5] || [
 set repair_setup [any_failing $before 1]
 set repair_hold [any_failing $before 3]
 
+# Setup first by Vt swap, which needs no routing. What it cannot mend goes
+# to the resizer below, with new routing.
+set swapped {}
+if {$repair_setup && !$repair_design} {
+  set swapped [vt_swap $block [expr {$::env(SETUP_SLACK_MARGIN)}] 6]
+  set middle [figures]
+  print_figures "after Vt swap" $middle
+  set repair_setup [any_failing $middle 1]
+  set repair_hold [any_failing $middle 3]
+}
+
 if {!$repair_design && !$repair_setup && !$repair_hold} {
-  utl::info FLW 921 "eco: nothing to repair, the routing stays as it is"
+  utl::info FLW 921 [format "eco: %d cells swapped to a faster Vt, nothing else to repair, the routing stays as it is" \
+    [dict size $swapped]]
   set added {}
-  set resized {}
+  set resized [dict keys $swapped]
   set rerouted {}
 } else {
   set cells_before [snapshot_cells $block]
@@ -271,7 +357,7 @@ if {!$repair_design && !$repair_setup && !$repair_hold} {
 
   # cells and nets that changed
   set added {}
-  set resized {}
+  set resized [dict keys $swapped]
   set moved {}
   set changed_insts {}
   foreach inst [$block getInsts] {
@@ -378,6 +464,9 @@ if {[llength $rerouted] > 0} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   read_parasitics
+  set after [figures]
+  print_figures after $after
+} elseif {[dict size $swapped] > 0} {
   set after [figures]
   print_figures after $after
 } else {

@@ -86,18 +86,19 @@ flow-times:
 flow-cts: flow-place
 	$(ORFS) cts
 
-flow-route: flow-cts
-	$(ORFS) route
-
-# The ECO stage repairs what detailed routing left and then fills. It stays
-# out of flow-route until its incremental route completes: on the third
-# full run it stopped with DRT-1231 on a net that no edit touched.
+# The ECO stage repairs what detailed routing left and then fills, so the
+# stock route target only copies its database: setup first by Vt swap,
+# which reroutes nothing, then sizing and buffering with an incremental
+# route.
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/dmap/base
 
 .PHONY: flow-eco
-flow-eco:
+flow-route: flow-cts
 	$(ORFS) 5_2_route
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_2_eco.odb
+	$(ORFS) route
+
+flow-eco: flow-route
 
 $(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_RESULTS)/5_2_route.odb $(DMAP_ROOT)/flow/eco.tcl
 	@mkdir -p $(FLOW_LOGS)
