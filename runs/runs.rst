@@ -178,3 +178,15 @@ standard-cell area that the flow reports.
      - 0
      - 12,612
      - Third full sign-off
+   * - eco-12f
+     - 76ffdce
+     - 12
+     - ECO on final-12e's routed database, partial sign-off
+     - 91,298
+     - +16.6
+     - 0
+     - 0
+     - 0
+     - 0
+     - --
+     - ECO by Vt swap
