@@ -83,7 +83,7 @@ $(views_dir)/dmap.v $(views_dir)/dmap_nofill.v &: $(views_db) $(DMAP_ROOT)/flow/
 # One corner to a session: with several corners loaded, the fast model
 # gets clock-to-output delays close to the slow corner's.
 $(VIEWS_CORNERS:%=$(views_dir)/dmap_%.lib): $(views_dir)/dmap_%.lib: $(views_db) \
-  $(views_spef) $(views_sdc_inputs) $(DMAP_ROOT)/flow/views_timing.tcl | $(views_vars)
+  $(views_spef) $(views_sdc_inputs) $(DMAP_ROOT)/flow/views_timing.tcl $(DMAP_ROOT)/flow/gate_liberty.tcl | $(views_vars)
 	rm -f $(views_work)/dmap_$*.lib
 	$(call views_tcl,views_timing,lib_$*,VIEWS_CORNERS=$* VIEWS_SPEF=$(views_spef) \
 	  VIEWS_LIB=$(views_work)/dmap_$*.lib DMAP_VIEW=1 SIGNOFF_MODE=func)
@@ -93,7 +93,7 @@ $(VIEWS_CORNERS:%=$(views_dir)/dmap_%.lib): $(views_dir)/dmap_%.lib: $(views_db)
 # The constraints are written with every name and number resolved, in the
 # flow's corners, so that they stand alone without the sign-off helper.
 $(VIEWS_MODES:%=$(views_dir)/dmap_%.sdc): $(views_dir)/dmap_%.sdc: $(views_db) \
-  $(views_spef) $(views_sdc_inputs) $(DMAP_ROOT)/flow/views_timing.tcl | $(views_vars)
+  $(views_spef) $(views_sdc_inputs) $(DMAP_ROOT)/flow/views_timing.tcl $(DMAP_ROOT)/flow/gate_liberty.tcl | $(views_vars)
 	rm -f $(views_work)/dmap_$*.sdc
 	$(call views_tcl,views_timing,sdc_$*,VIEWS_CORNERS='slow fast' VIEWS_SPEF=$(views_spef) \
 	  VIEWS_SDC=$(views_work)/dmap_$*.sdc SIGNOFF_MODE=$*)
@@ -132,7 +132,7 @@ views_env = source $(views_vars) && test -n "$(VIEWS_PYTHON)" && test -s "$$TECH
 
 # One OpenSTA session for each mode and corner, each on one thread, so that
 # VIEWS_THREADS sessions run side by side.
-$(views_sta): $(views_checked)/sta_%.txt: $(VIEWS) $(DMAP_ROOT)/flow/views_check_sta.tcl | $(views_vars)
+$(views_sta): $(views_checked)/sta_%.txt: $(VIEWS) $(DMAP_ROOT)/flow/views_check_sta.tcl $(DMAP_ROOT)/flow/gate_liberty.tcl | $(views_vars)
 	mkdir -p $(views_checked)
 	rm -f $@.part
 	cd $(views_checked) && env VIEWS_MODE=$(firstword $(subst _, ,$*)) VIEWS_CORNER=$(lastword $(subst _, ,$*)) \

@@ -1,48 +1,9 @@
 set kit_corners {slow WC fast BC typical TC}
 set kit [dict get $kit_corners $::env(VIEWS_CORNER)]
 
-# clock gates
-# The kit conditions the clock gates' falling CLK to GCLK arc on
-# (ENA) + (!ENA * SE). With scan_en held at 1 in shift that is constant
-# true, and OpenSTA then disables the unconditioned arc beside it, the only
-# rising one, so every clock behind a gate is lost and its paths go untimed.
-# Sign-off reads the gates without that condition, and so does this check,
-# from copies in its own folder.
-set condition {when : "(ENA) + (!ENA * SE)";}
-set copies [file join [pwd] liberty_$::env(VIEWS_CORNER)]
-file mkdir $copies
-set dropped 0
-set libs {}
-foreach lib [concat $::env(${kit}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-  if {[file extension $lib] eq ".gz"} {
-    lappend libs $lib
-    continue
-  }
-  set in [open $lib]
-  set lines [split [read $in] \n]
-  close $in
-  set kept {}
-  set previous ""
-  foreach line $lines {
-    if {[string trim $line] eq $condition && [string trim $previous] eq "timing_type : combinational_fall;"} {
-      incr dropped
-    } else {
-      lappend kept $line
-    }
-    set previous $line
-  }
-  if {[llength $kept] == [llength $lines]} {
-    lappend libs $lib
-    continue
-  }
-  set copy [file join $copies [file tail $lib]]
-  set out [open $copy.[pid] w]
-  puts -nonewline $out [join $kept \n]
-  close $out
-  file rename -force $copy.[pid] $copy
-  lappend libs $copy
-}
-puts "views: $dropped clock gate arc conditions dropped"
+source [file join [file dirname [info script]] gate_liberty.tcl]
+set libs [gate_liberty_copies [concat $::env(${kit}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] \
+  [file join [pwd] liberty_$::env(VIEWS_CORNER)]]
 foreach lib $libs {
   read_liberty $lib
 }

@@ -1,4 +1,5 @@
 source $::env(PLATFORM_TCL)
+source [file join [file dirname [info script]] gate_liberty.tcl]
 
 # corners
 set kit_corners {slow WC fast BC typical TC}
@@ -6,7 +7,12 @@ set corners $::env(VIEWS_CORNERS)
 define_corners {*}$corners
 foreach corner $corners {
   set kit [dict get $kit_corners $corner]
-  foreach lib [concat $::env(${kit}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  # The clock gates are read as sign-off reads them: in shift, the kit's
+  # gates pass no rising edge, and the mean clock arrival that the port
+  # budgets count from came out over fewer registers than sign-off's.
+  set libs [gate_liberty_copies [concat $::env(${kit}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] \
+    [file join [pwd] liberty_$corner]]
+  foreach lib $libs {
     read_liberty -corner $corner $lib
   }
 }
