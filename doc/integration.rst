@@ -65,13 +65,13 @@ Each clock has its own tree. The cfg_clk tree is far smaller, so a chain of
 BUFx2 cells at the cfg_clk port delays it to the mean core_clk arrival at
 the slow corner. The insertion that the block presents on each clock pin is
 the mean clock arrival at its registers, given below from the sign-off
-report of the run "Second full sign-off".
+report of the run "Release run".
 
 ========== ============ ============ ============
 clock      slow (ps)    typical (ps) fast (ps)
 ========== ============ ============ ============
-core_clk   365.6        265.3        209.1
-cfg_clk    388.6        280.9        218.0
+core_clk   347.6        251.4        197.4
+cfg_clk    376.5        272.0        211.0
 ========== ============ ============ ============
 
 The port budgets count from this mean arrival, not from the clock pin. The
@@ -79,9 +79,11 @@ top-level tree must therefore be balanced with the block's clock pin taken
 as a sink of the insertion above, so that the edge reaches the block's
 registers at the same time as the top-level registers that talk to them.
 The Liberty views carry the insertion as minimum and maximum clock-tree
-path arcs. In the same run the registers on port paths lay within 31.7 ps
-of the mean on core_clk (527 registers, limit 50 ps) and within 2.2 ps on
-cfg_clk (90 registers, limit 100 ps) at the slow corner.
+path arcs. In the same run the registers on port paths lay within 34.7 ps
+of the mean on core_clk (524 registers, limit 50 ps) and within 3.2 ps on
+cfg_clk (88 registers, limit 100 ps) at the slow corner. cfg_clk's mean
+arrival is 29 ps after core_clk's at the slow corner; paths between the
+domains are met with it.
 
 Resets
 ------
@@ -151,10 +153,10 @@ decoder's buffer must cover for the block to run at full rate.
 
 In scan shift the scan pins get 4 ns of the 10 ns period outside and the
 functional ports keep their budgets. In functional operation ``scan_en``
-and ``scan_mode`` must be held low. In the run "Second full sign-off" the
-least output setup slack was +41.0 ps at the slow corner (``llr_data[12]``)
-and the least output hold slack +29.8 ps at the fast corner
-(``llr_data[116]``).
+and ``scan_mode`` must be held low. In the run "Release run" the least
+output setup slack was +83.2 ps at the slow corner (``llr_data[14]``) and
+the least output hold slack +25.9 ps at the fast corner
+(``llr_data[66]``).
 
 LLR link and decoder feedback
 -----------------------------
@@ -204,9 +206,10 @@ corner. Sign-off feeds each net at ideal sources over the whole of its M9
 pin shapes, so the block's figure holds only where the SoC holds the straps
 at the supply. In a hierarchy the drops of the levels add and share the
 2%, so the top level must keep its own drop at the straps within what the
-block leaves. In the run "Second full sign-off" the block's drop was 3.11%
-on VDD (21.8 mV) and 3.74% on VSS (26.2 mV), worst at the supply pins of
-counter bank 2, so the limit is not yet met.
+block leaves. In the run "Release run" the block's drop was 1.19% on VDD
+(8.35 mV) and 1.22% on VSS (8.53 mV), worst beside counter bank 2, within
+the limit. Each macro has a grid of its own (M5 and M7 straps joined up to
+M8) over its M4 supply pins.
 
 Test
 ----
@@ -272,16 +275,17 @@ any item fails:
 
 ``make views-check-demo`` must see each check fail on a LEF without
 ``det_data[0]``, a GDS at twice its size and a sign-off report with 10 ps
-less setup slack. On the views of the run "Second full sign-off" every item
-passed, with the OpenSTA slack at most 1.1 ps from sign-off's.
+less setup slack. On the views of the run "Release run" every item passed,
+with the OpenSTA slack at most 0.2 ps from sign-off's in both modes at both
+corners, and the demonstration saw each spoiled view fail.
 
 The kit's clock gate (ICG) conditions its falling CLK to GCLK arc on
 ``(ENA) + (!ENA * SE)``. With ``scan_en`` high in shift that condition is
 always true, and OpenSTA then disables the rising arc beside it, so the
 clocks behind the gates are lost and their paths go untimed. The check
 reads copies of the kit's sequential libraries made at run time without
-that condition, as sign-off does, and a top-level OpenSTA run in shift must
-do the same.
+that condition, as sign-off does, and so do the writers of the SDC and
+Liberty views; a top-level OpenSTA run in shift must do the same.
 
 Power reports
 -------------
@@ -299,12 +303,12 @@ standard-cell power, since the macro power does not follow the activity.
 ============ ========== =========== =============== ============= =======
 run          total (mW) macros (mW) std cells (mW)  of full load  limit
 ============ ========== =========== =============== ============= =======
-full load    74.88      42.51       32.37           100%
-idle         47.24      42.51       4.73            14.60%        15%
-quarter load 52.93      42.51       10.42           32.18%        40%
+full load    74.62      42.51       32.11           100%
+idle         47.05      42.51       4.54            14.13%        15%
+quarter load 52.79      42.51       10.27           31.99%        40%
 ============ ========== =========== =============== ============= =======
 
-The figures are from the run "Second full sign-off". The activity comes
+The figures are from the run "Release run". The activity comes
 from a simulation without cell delays, so glitch power is left out.
 
 Estimates
@@ -315,9 +319,7 @@ derates their cell delays by 10% early and late at every corner, twice the
 standard cells' derate. The following figures rest on those views and are
 estimates:
 
-- timing of paths through a memory, such as the counter loop and the least
-  hold slack at the fast corner (+2.6 ps into a record buffer's write data
-  in the run "Second full sign-off")
+- timing of paths through a memory, such as the counter loop
 - Liberty arcs of the block that pass through a memory
 - the macro power of 42.51 mW and the total power that includes it
 - the static IR drop, which uses the specification's macro powers
@@ -325,17 +327,16 @@ estimates:
 Open items
 ----------
 
-The block is not signed off. After the run "Third full sign-off" these
-items are open:
+The block is signed off: ``make signoff`` on commit dfcbbe7 gives SIGNOFF
+PASS (run "Release run"). These weaknesses remain:
 
-- Setup misses by 11.1 ps at SS on one endpoint of the update engine.
-- The ECO stage on the routed database does not yet complete its
-  incremental route, so it is not part of the flow's final stage.
-- cfg_clk reaches its registers 29 ps after core_clk at SS after routing.
+- Setup at the slow corner is met by +16.6 ps after the flow's ECO stage
+  swapped 46 cells to a faster Vt; the block has little setup margin for
+  a top level that sees more clock uncertainty than the specification's.
+- Hold slack is +6.1 ps at the fast corner (``hd_tag[2]``), and 4,994 hold
+  buffers stand in the layout, 4,266 of them on scan shift paths.
+- cfg_clk reaches its registers 29 ps after core_clk at the slow corner.
 - Synthesis gives 91,298 cells against the estimate of 48,000 (bar 96,000).
 - Four mutants survive: two in lane logic made dead by a never-negative
   value, a clock gate stuck open (power only), and one in the update
   engine.
-- The figures in the sections above (insertion, port slack, static drop,
-  power) come from the run "Second full sign-off"; the views were built
-  from that run's database. The third run's figures are in the README.

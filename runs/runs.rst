@@ -190,3 +190,15 @@ standard-cell area that the flow reports.
      - 0
      - --
      - ECO by Vt swap
+   * - release-12g
+     - dfcbbe7
+     - 12
+     - GDS, full sign-off, SIGNOFF PASS
+     - 91,298
+     - +16.6
+     - 0
+     - 0
+     - 0
+     - 0
+     - 12,612
+     - Release run

@@ -10,8 +10,8 @@ dmap,exceptions,6
 dmap,hold_slack_ns,0.006103
 dmap,max_delays_ns,11
 dmap,period_ns,1
-dmap,power_mw,74.6244
-dmap,setup_slack_ns,-0.011057
+dmap,power_mw,74.6248
+dmap,setup_slack_ns,0.016585
 dmap,synth_cells,91298
 dmap,timed_endpoints,38226
 dmap,wire_length_um,518091

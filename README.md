@@ -10,40 +10,41 @@ with four record buffers (`fakeram_256x128`) and four counter banks
 OpenROAD-flow-scripts with the project's own floorplan, power grid, scan and
 repair hooks.
 
-Status: not signed off. The third full sign-off run (flow from commit
-3e34582, run "Third full sign-off" in `runs/`) passes every check but one:
-setup at the slow corner misses by 11.1 ps on one endpoint of the update
-engine, listed in `signoff/pending`. Figures below come from that run
-unless marked.
+Status: signed off. `make signoff` on a clean checkout of commit dfcbbe7
+(run "Release run" in `runs/`) gives SIGNOFF PASS: 27 checks pass, the
+rest are not applicable (lock, frozen, antenna, rebuilt, levels, faults,
+record), and the project's own scripts pass. `signoff run --release` on
+the same database: see "Release 1.0" below. Figures below come from that
+run (row release-12g in `runs/runs.rst`) unless marked.
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| core_clk 1.0 GHz, cfg_clk 500 MHz, setup | slack >= 0 in func and shift, SS and FF | -11.1 ps at SS on 1 of 18,788 endpoints (open); FF met | final-12e |
-| hold | slack >= 0 | +10.7 ps at FF | final-12e |
-| port budgets (det 400, hd 500, llr 650, axi 1000 ps) | met at sign-off | met | final-12e |
-| registers on port paths against the mean clock arrival | within 5% of the period | 34.7 ps of 50 (core_clk), 3.2 ps of 100 (cfg_clk) | final-12e, `make final-figures` |
-| clock-pin slew at TT | <= 60 ps | 56.9 ps, clocks check passes | final-12e, `make clock-report` |
-| core_clk register skew | well under 100 ps | 79.2 ps at SS, 62.9 ps at TT (was 99.1 and 85.6) | final-12e, `make clock-report` |
-| hold buffers | a few hundred | 4,994, of them 4,266 on scan shift paths (was 8,892 and 7,865) | final-12e, `make clock-report` |
-| slew, capacitance, fanout | Liberty and SDC limits | met at every corner | final-12e |
-| static IR drop | <= 2% per rail | VDD 1.19%, VSS 1.22% | final-12e |
-| DRC, LVS | no class beyond a stock block's; clean | both pass | final-12e |
-| routing, antennas | clean | passes; global route 0 overflow, detailed route 0 violations | final-12e |
-| equivalence, RTL comparison, crossings | proved | equiv, rtl and crossings pass | final-12e |
-| bench on netlists (gatesim) | every run, random starts | 24 of 24 | final-12e |
-| sustained rate (bench) | >= 3800 M RE-layers/s | 3836 | final-12e |
+| core_clk 1.0 GHz, cfg_clk 500 MHz, setup | slack >= 0 in func and shift, SS, TT and FF | +16.6 ps at SS (was -11.1 before the ECO stage's Vt swap of 46 cells); +155.2 TT, +194.0 FF | release-12g |
+| hold | slack >= 0 | +6.1 ps at FF, +21.3 ps at SS | release-12g |
+| port budgets (det 400, hd 500, llr 650, axi 1000 ps) | met at sign-off | met | release-12g |
+| registers on port paths against the mean clock arrival | within 5% of the period | 34.7 ps of 50 (core_clk), 3.2 ps of 100 (cfg_clk) | release-12g, `make final-figures` |
+| clock-pin slew at TT | <= 60 ps | 56.9 ps, clocks check passes | release-12g, `make clock-report` |
+| core_clk register skew | well under 100 ps | 79.2 ps at SS, 62.9 ps at TT (was 99.1 and 85.6) | release-12g, `make clock-report` |
+| hold buffers | a few hundred | 4,994, of them 4,266 on scan shift paths (was 8,892 and 7,865); above the aim, see Open items | release-12g, `make clock-report` |
+| slew, capacitance, fanout | Liberty and SDC limits | met at every corner | release-12g |
+| static IR drop | <= 2% per rail | VDD 1.19%, VSS 1.22% | release-12g |
+| DRC, LVS | no class beyond a stock block's; clean | both pass | release-12g |
+| routing, antennas | clean | passes; global route 0 overflow, detailed route 0 violations | release-12g |
+| equivalence, RTL comparison, crossings | proved | equiv, rtl and crossings pass | release-12g |
+| bench on netlists (gatesim) | every run, random starts | 24 of 24 | release-12g |
+| sustained rate (bench) | >= 3800 M RE-layers/s | 3836 | release-12g |
 | back-to-back one-PRB groups | no stall cycle | 0 stall cycles | bench `test=short_groups` |
 | latency, input register to output register | constant, <= 8 cycles | 7 cycles, asserted on every beat | bench, all runs |
-| coverage | >= 90% lines and branches | 99.6% lines, 99.6% branches | final-12e |
-| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20) | final-12e |
-| synthesized cells | estimate 48,000; bar 96,000 | 91,298 (SCALE_W 12) | final-12e |
-| SLVT share | <= 35% of cells | 27.8% of 96,443 placed cells | final-12e, `make final-figures` |
-| outline, fixed at RTL freeze | die <= 34,538 um2 | die 227.61 x 151.74 um (34,537.5 um2); 57.1% after the flow | final-12e |
-| scan shift through every chain (`make netsim-scan`) | 16 chains pass | 16 of 16 on the final netlist | final-12e |
-| no control output unknown after reset (`make netsim-xcheck`) | 11 outputs known | 11 of 11 on the final netlist | final-12e |
-| idle and quarter-load standard-cell power, 20,000 cycles each | <= 15% and <= 40% of full load | idle 14.13%, quarter 31.99% of 32.11 mW (`make power-reports`) | final-12e |
+| coverage | >= 90% lines and branches | 99.6% lines, 99.6% branches | release-12g |
+| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20) | release-12g |
+| synthesized cells | estimate 48,000; bar 96,000 | 91,298 (SCALE_W 12) | release-12g |
+| SLVT share | <= 35% of cells | 27.9% of 96,443 placed cells | release-12g, `make final-figures` |
+| outline, fixed at RTL freeze | die <= 34,538 um2 | die 227.61 x 151.74 um (34,537.5 um2); 57.1% after the flow | release-12g |
+| scan shift through every chain (`make netsim-scan`) | 16 chains pass | 16 of 16 on the final netlist | release-12g |
+| no control output unknown after reset (`make netsim-xcheck`) | 11 outputs known | 11 of 11 on the final netlist | release-12g |
+| idle and quarter-load standard-cell power, 20,000 cycles each | <= 15% and <= 40% of full load | idle 14.13%, quarter 31.99% of 32.11 mW (`make power-reports`) | release-12g |
 | floorplan and scan targets (`scripts/check_floorplan.tcl`) | pass | all items pass | CI |
 
 Macro timing and power rest on typical-only macro views and are
@@ -63,7 +64,7 @@ different outline; the frozen one stays.
 
 ![final layout](doc/images/final.png)
 
-The final layout of run "Third full sign-off" (flow from 3e34582), drawn by
+The final layout of run "Release run" (commit dfcbbe7), drawn by
 `scripts/layout_picture.py`: record buffers and counter banks (dark) along
 the north edge, lanes 0 to 3 (red, orange, yellow, green), the descriptor
 unit (light blue) and input unit (blue) in the south and west, the
@@ -75,8 +76,10 @@ statistics unit and record writer (teal) east of the macros, the tables
 | command | what it does |
 |---|---|
 | `make ci` | test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, flow through global placement with its checks, `signoff run --early` on the placed database |
-| `make signoff` | the whole flow to GDS, the complete sign-off run and the project's own scripts (scan shift, four-state check, final figures, power ratios) |
+| `make signoff` | the whole flow to GDS (with the ECO stage on the routed database: Vt swap first, then sizing and buffering with an incremental route), the complete sign-off run and the project's own scripts (scan shift, four-state check, final figures, clock report, power reports) |
 | `make views` | hand-off views in `build/views`: GDS, LEF, Liberty for the slow, typical and fast corners, netlists, SPEF, SDC for each mode |
+| `make views-check`, `make views-check-demo` | the views read back by OpenSTA, a pin parser and KLayout; the demonstration on spoiled views |
+| `make power-reports` | the three 20,000-cycle power runs, a report for each and the ratio table in `build/views/power` |
 
 Tools: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts
@@ -93,29 +96,50 @@ Verilator, Icarus Verilog, KLayout, Python 3 with pytest.
 
 ## Open items
 
-- Setup: -11.1 ps at SS on one endpoint (`u_update/layer[1]` to
-  `u_update/partial[13]`), in `signoff/pending`.
-- The ECO stage (`make flow-eco`, run "ECO stage") repaired that endpoint
-  on estimates, but its incremental route stopped with DRT-1231 on a net it
-  had not touched, so it is not part of `make flow-final` yet.
-- Hold repair stays in the thousands (4,994 buffers): with the chains in
-  clock-tree order, a shift path between flops of one leaf has about 20 ps
-  of hold slack at FF, equal to the flow's hold margin (run "Clock tree
-  from the floorplan").
+Nothing that sign-off judges is open: `signoff/pending` is empty. These
+weaknesses stay listed:
+
+- Hold repair stays in the thousands (4,994 buffers against an aim of a few
+  hundred): with the chains in clock-tree order, a shift path between flops
+  of one leaf has about 20 ps of hold slack at FF, equal to the flow's hold
+  margin (run "Clock tree from the floorplan").
+- Setup at SS is met by the ECO stage's Vt swap of 46 cells (run "ECO by
+  Vt swap"); before it, detailed routing left one endpoint of the update
+  engine at -11.1 ps. The stage's second repair (sizing and buffering with
+  an incremental route) has not completed on this design: its retry on
+  DRT-1231 was rewritten to read the router's output and has not run since,
+  because no later run needed new routing.
 - After routing, cfg_clk reaches its registers 29 ps after core_clk at SS
-  (376.5 against 347.6 ps); the delay chain is sized on placement
-  estimates.
+  (376.5 against 347.6 ps mean); the delay chain is sized on placement
+  estimates. Both clocks' port registers are within their limits.
 - `u_input/s0_first` starts 22 of the 50 worst paths after the tree and
-  drives all four lanes; it is not yet copied by lane.
+  drives all four lanes; it is not copied by lane.
 - Cell count: 91,298 against the estimate of 48,000 (within the bar of
   96,000).
 - Survivors of the mutants: two in lane logic that a never-negative value
   makes dead, one clock gate stuck open (power only), one in the update
-  engine.
-- The views and `make views-check` were built from the second full
-  sign-off's database and not yet from this run's; the release run with
-  `--release` has not been made.
+  engine (`layer_seen[0]` stuck at 1).
+- Macro timing, macro power (42.51 mW) and the static drop rest on
+  typical-only macro views and are estimates.
 
 ## Release 1.0
 
-Not made: the release needs every check passing, and setup is open.
+Release 1.0 is commit dfcbbe7: `make signoff` on a clean checkout of it
+gives SIGNOFF PASS (run "Release run"). The views in `build/views` are
+built by `make views` from that run's final database, with the view
+writers of commit ec2dec3, which changed nothing before the views.
+
+- `signoff run signoff/dmap.toml --release` on that database: SIGNOFF PASS,
+  28 checks pass (the record check too); lock, frozen, antenna, rebuilt,
+  levels and faults are not applicable. In the clean checkout lock has no
+  locked originals beside it to compare; `signoff lock` in the working copy
+  passes.
+- `make views-check`: every item passes; OpenSTA's slack on the views is
+  within 0.2 ps of sign-off's in func and shift at SS and FF, the LEF,
+  Liberty and netlist agree on 580 pins, and KLayout finds the GDS at the
+  LEF's 227.61 x 151.74 um. `make views-check-demo` sees each spoiled view
+  fail.
+- `make power-reports`: idle 14.13% and quarter load 31.99% of 32.11 mW
+  standard-cell full load, at TT over 20,000-cycle runs (macro power an
+  estimate).
+- The git tag `release-1.0` marks commit dfcbbe7.
