@@ -1,5 +1,5 @@
 CLOCK_DB ?= $(FLOW_RESULTS)/6_final.odb
-CLOCK_CORNERS ?= slow typical
+CLOCK_CORNERS ?= slow typical fast
 
 .PHONY: clock-report
 
@@ -18,3 +18,19 @@ LANE_DB ?= $(FLOW_RESULTS)/6_final.odb
 # where each lane lies and its worst setup path, slow corner
 lane-report: $(figures_vars)
 	$(call figures_tcl,$(DMAP_ROOT)/scripts/lane_report.tcl,LANE_DB=$(abspath $(LANE_DB)))
+
+HOLD_DB ?= $(FLOW_RESULTS)/6_final.odb
+HOLD_SPEF ?=
+HOLD_CORNER ?= fast
+HOLD_MODE ?= func
+HOLD_OUT ?= $(DMAP_ROOT)/build/hold/$(basename $(notdir $(HOLD_DB)))_$(HOLD_CORNER)_$(HOLD_MODE).tsv
+
+.PHONY: hold-slack
+
+# every endpoint's hold slack and class, one corner and mode; with no SPEF
+# the tree stage's placement estimate
+hold-slack: $(figures_vars)
+	mkdir -p $(dir $(HOLD_OUT))
+	$(call figures_tcl,$(DMAP_ROOT)/scripts/hold_slack.tcl,HOLD_DB=$(abspath $(HOLD_DB)) \
+	  HOLD_SPEF=$(if $(HOLD_SPEF),$(abspath $(HOLD_SPEF))) HOLD_CORNER=$(HOLD_CORNER) \
+	  HOLD_MODE=$(HOLD_MODE) HOLD_OUT=$(abspath $(HOLD_OUT)))

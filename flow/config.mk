@@ -54,11 +54,19 @@ export POST_DETAIL_PLACE_TCL = $(DMAP_FLOW)/global_connect.tcl
 
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
-# Sign-off, on extracted parasitics, read a few ps worse than the flow's
-# repair (setup -3.3 ps, hold -2.9 ps at the fast corner, slew 2% over),
-# so each repair keeps a margin.
+# Sign-off, on extracted parasitics, reads a few ps away from the flow's
+# repair, so each repair keeps a margin. Hold margins come from sign-off's
+# slack against the tree stage's estimate at the fast corner, endpoint by
+# endpoint (run "Hold margins by class"): register-to-register paths lost
+# up to 5 ps in 99% of endpoints, paths from input ports and to the macros
+# up to 13 ps and 10 ps. What routing takes beyond that, the ECO stage
+# repairs on extracted parasitics.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 5
+export DMAP_PORT_HOLD_MARGIN = 15
+# The ECO stage reads its own extraction, whose worst hold lay 2.4 ps under
+# sign-off's in the run "Release run".
+export DMAP_ECO_HOLD_MARGIN = 3
 export SLEW_MARGIN = 10
 export PRE_CTS_TCL = $(DMAP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(DMAP_FLOW)/post_cts.tcl

@@ -289,14 +289,128 @@ proc vt_swap {block target rounds} {
   return $swapped
 }
 
+# The slower flavour of a cell, for hold: SLVT to LVT, LVT to RVT.
+proc slower_master {master} {
+  if {![regexp {^(.+_ASAP7_75t_)(SL|L)$} [$master getName] -> stem vt]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $stem[dict get {SL L L R} $vt]]
+}
+
+proc swap_master {inst master} {
+  replace_cell [sta::find_instance [$inst getName]] [lindex [get_lib_cells [$master getName]] 0]
+}
+
+proc worst_output_setup {inst} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set slack [get_property [sta::find_pin [string cat [$inst getName] / [[$iterm getMTerm] getName]]] slack_max]
+      if {$slack ne "INF" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# Hold by a slower flavour of the launching register or a data cell on the
+# failing path, where setup through that cell keeps the flow's margin. Like
+# the setup swap, this moves and reroutes nothing. Returns the swapped cells.
+proc hold_vt_swap {block target rounds} {
+  set swapped {}
+  for {set round 1} {$round <= $rounds && [sta::worst_slack -min] < $target} {incr round} {
+    set insts {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $target \
+        -group_path_count 100000 -endpoint_path_count 1] {
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[slower_master [$inst getMaster]] ne "NULL"
+            && ([data_cell $inst] || ([[$inst getMaster] isSequential]
+            && ![string match ICG* [[$inst getMaster] getName]]))} {
+          dict set insts [$inst getName] $inst
+        }
+      }
+    }
+    set count 0
+    foreach inst [dict values $insts] {
+      set master [$inst getMaster]
+      set setup_before [sta::worst_slack -max]
+      swap_master $inst [slower_master $master]
+      # Some of the kit's RVT cells have arcs at one corner that the other
+      # lacks, so a swap must leave the cell timed and the design's worst
+      # setup no worse than before or than the margin.
+      set output_setup [worst_output_setup $inst]
+      set setup_after [sta::worst_slack -max]
+      if {$output_setup == 1e30 || $output_setup < $::env(SETUP_SLACK_MARGIN)
+          || $setup_after < min($setup_before, $::env(SETUP_SLACK_MARGIN))} {
+        swap_master $inst $master
+        continue
+      }
+      dict set swapped [$inst getName] [[$inst getMaster] getName]
+      incr count
+    }
+    utl::info FLW 930 [format "eco: hold Vt round %d, %d of %d cells slowed, hold %.1f ps" \
+      $round $count [dict size $insts] [sta::worst_slack -min]]
+    if {$count == 0} {
+      break
+    }
+  }
+  return $swapped
+}
+
+# The cfg_clk delay chain was sized on placement estimates. On extracted
+# parasitics its buffers change flavour one at a time, faster where cfg_clk
+# is late and slower where it is early, while that brings the two mean
+# register arrivals at the slow corner closer.
+proc align_cfg_clock {block} {
+  set chain [lsort [lmap inst [$block getInsts] {
+    expr {[string match clkbuf_cfg_delay_* [$inst getName]] ? $inst : [continue]}
+  }]]
+  set core [mean_clock_arrival core_clk slow]
+  set difference [expr {[mean_clock_arrival cfg_clk slow] - $core}]
+  set start $difference
+  set swapped {}
+  foreach inst $chain {
+    set master [$inst getMaster]
+    set other [expr {$difference > 0 ? [faster_master $master] : [slower_master $master]}]
+    if {$other eq "NULL"} {
+      continue
+    }
+    swap_master $inst $other
+    set next [expr {[mean_clock_arrival cfg_clk slow] - [mean_clock_arrival core_clk slow]}]
+    if {abs($next) >= abs($difference)} {
+      swap_master $inst $master
+      break
+    }
+    set difference $next
+    dict set swapped [$inst getName] [$other getName]
+  }
+  utl::info FLW 931 [format "eco: cfg_clk mean arrival %+.1f ps from core_clk at the slow corner, %+.1f ps after %d of %d delay buffers changed flavour" \
+    $start $difference [dict size $swapped] [llength $chain]]
+  return $swapped
+}
+
 set eco_start [clock seconds]
 read_parasitics
+set eco_hold_margin $::env(DMAP_ECO_HOLD_MARGIN)
+print_figures "as routed" [figures]
+set aligned [align_cfg_clock $block]
+if {[dict size $aligned] > 0} {
+  # the port budgets follow the new arrival
+  source $::env(DMAP_SDC)
+  set_propagated_clock [all_clocks]
+}
 set before [figures]
 print_figures before $before
 
 set repair_design [expr {[any_failing $before 4] || [any_failing $before 5] || [any_failing $before 6]}]
 set repair_setup [any_failing $before 1]
-set repair_hold [any_failing $before 3]
+set repair_hold [expr {[sta::worst_slack -min] < $eco_hold_margin}]
 
 # Setup first by Vt swap, which needs no routing. What it cannot mend goes
 # to the resizer below, with new routing.
@@ -306,11 +420,22 @@ if {$repair_setup && !$repair_design} {
   set middle [figures]
   print_figures "after Vt swap" $middle
   set repair_setup [any_failing $middle 1]
-  set repair_hold [any_failing $middle 3]
+  set repair_hold [expr {[sta::worst_slack -min] < $eco_hold_margin}]
 }
 
+# Hold the same way, by slower flavours first.
+if {$repair_hold && !$repair_design} {
+  set slowed [hold_vt_swap $block $eco_hold_margin 4]
+  set swapped [dict merge $swapped $slowed]
+  set middle [figures]
+  print_figures "after hold Vt swap" $middle
+  set repair_setup [any_failing $middle 1]
+  set repair_hold [expr {[sta::worst_slack -min] < $eco_hold_margin}]
+}
+set swapped [dict merge $aligned $swapped]
+
 if {!$repair_design && !$repair_setup && !$repair_hold} {
-  utl::info FLW 921 [format "eco: %d cells swapped to a faster Vt, nothing else to repair, the routing stays as it is" \
+  utl::info FLW 921 [format "eco: %d cells changed Vt flavour, nothing else to repair, the routing stays as it is" \
     [dict size $swapped]]
   set added {}
   set resized [dict keys $swapped]
@@ -334,8 +459,9 @@ if {!$repair_design && !$repair_setup && !$repair_hold} {
   if {[sta::worst_slack -max] < 0} {
     repair_timing_helper -setup
   }
-  if {[sta::worst_slack -min] < 0} {
-    repair_timing_helper -hold
+  if {[sta::worst_slack -min] < $eco_hold_margin} {
+    source $::env(DMAP_FLOW)/hold_repair.tcl
+    repair_hold_by_class $eco_hold_margin $eco_hold_margin
   }
 
   # Only new and resized cells may move. Every other placed cell is locked

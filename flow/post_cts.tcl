@@ -158,7 +158,9 @@ utl::info FLW 913 [format "cts: %d delay buffers on cfg_clk, mean arrival %.1f p
 # the port budgets follow the new arrival
 source $::env(DMAP_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+source $::env(DMAP_FLOW)/hold_repair.tcl
+repair_hold_by_class $::env(HOLD_SLACK_MARGIN) $::env(DMAP_PORT_HOLD_MARGIN)
 detailed_placement
 global_connect
 estimate_parasitics -placement

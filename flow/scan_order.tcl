@@ -29,9 +29,8 @@ proc nearest_first {items x y} {
 }
 
 # Scan flops in the order of a depth-first walk of the built clock tree:
-# the flops of one leaf together, then the leaves below the nearest branch.
-# Neighbours on a chain then share a leaf or a nearby branch, so their clock
-# skew is small and the shift path needs no hold buffer.
+# the flops of one leaf together, then the branches below it. Neighbours on
+# a chain then share a leaf or a nearby branch, so their clock skew is small.
 proc tree_order {net x y} {
   set flops {}
   set branches {}
@@ -52,19 +51,34 @@ proc tree_order {net x y} {
     }
   }
   lassign [nearest_first $flops $x $y] order x y
-  while {[llength $branches] > 0} {
-    lassign [nearest_first $branches $x $y] nets
-    set branch [lindex $nets 0]
-    set branches [lmap item $branches {expr {[lindex $item 0] eq $branch ? [continue] : $item}}]
-    lassign [tree_order $branch $x $y] below x y
+  set branches [lmap item $branches {list [lindex $item 0] [branch_arrival [lindex $item 0]]}]
+  foreach item [lsort -real -decreasing -index 1 $branches] {
+    lassign [tree_order [lindex $item 0] $x $y] below x y
     lappend order {*}$below
   }
   return [list $order $x $y]
 }
 
+# Branches of one net are walked from the latest clock to the earliest, so
+# that a chain crossing from one branch to the next is captured no later
+# than it was launched, and that shift path needs no hold buffer.
+proc branch_arrival {net} {
+  set driver [$net getFirstOutput]
+  set name [string cat [[$driver getInst] getName] / [[$driver getMTerm] getName]]
+  set pin [sta::find_pin $name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  dict for {clock corners} $times {
+    if {[dict exists $corners fast]} {
+      return [dict get $corners fast]
+    }
+  }
+  utl::error FLW 933 "scan: no clock arrival at the fast corner on $name"
+}
+
 set scan_flops [lmap inst [$block getInsts] {
   expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]}
 }]
+sta::worst_slack_cmd max
 set core [$block getCoreArea]
 lassign [tree_order [[$block findBTerm core_clk] getNet] [$core xMin] [$core yMin]] core_order
 lassign [tree_order [[$block findBTerm cfg_clk] getNet] [$core xMin] [$core yMin]] cfg_order

@@ -111,6 +111,17 @@ foreach clock_name {core_clk cfg_clk} {
     {*}[lindex $slews 0] $over [llength $slews] $slew_limit]
 }
 
+# paths between the two clocks
+foreach {launch capture} {core_clk cfg_clk cfg_clk core_clk} {
+  set slacks {}
+  foreach side {max min} {
+    set path_end [lindex [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+      -path_delay $side -group_path_count 1] 0]
+    lappend slacks [expr {$path_end eq "" ? "none" : [format "%.1f ps" [get_property $path_end slack]]}]
+  }
+  puts "$launch to $capture: worst setup [lindex $slacks 0], worst hold [lindex $slacks 1]"
+}
+
 # clock network cells
 set clock_cells {}
 foreach inst [$block getInsts] {
@@ -124,10 +135,23 @@ dict for {master count} $clock_cells {
   puts "clock cell $master: $count"
 }
 
-# Hold buffers by what they finally drive: the scan input of the next flop
-# on a chain, a macro input, or any other data pin.
-set classes {scan 0 macro 0 functional 0}
-set hold_count 0
+# Hold buffers by what they finally drive, through any buffers after them:
+# the scan input of the next flop on a chain, a macro input or any other data
+# pin; those whose data comes from an input port, through buffers only, count
+# as input ports.
+proc is_buffer {inst} {
+  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
 proc hold_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -135,32 +159,54 @@ proc hold_sinks {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match hold* [$inst getName]]} {
-      set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
-      lappend sinks {*}[hold_sinks [$output getNet]]
+    if {[is_buffer $inst] && [output_net $inst] ne "NULL"} {
+      lappend sinks {*}[hold_sinks [output_net $inst]]
     } else {
       lappend sinks $iterm
     }
   }
   return $sinks
 }
+
+proc from_port {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+set classes {scan 0 input 0 macro 0 functional 0}
+set hold_count 0
+set hold_masters {}
 foreach inst [$block getInsts] {
   if {![string match hold* [$inst getName]]} {
     continue
   }
   incr hold_count
-  set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+  dict incr hold_masters [[$inst getMaster] getName]
   set kind functional
-  foreach sink [hold_sinks [$output getNet]] {
-    set pin [[$sink getMTerm] getName]
-    if {[[[$sink getInst] getMaster] isBlock]} {
-      set kind macro
-    } elseif {$pin eq "SI"} {
-      set kind scan
+  if {[from_port [[$inst findITerm A] getNet]]} {
+    set kind input
+  } else {
+    foreach sink [hold_sinks [output_net $inst]] {
+      if {[[[$sink getInst] getMaster] isBlock]} {
+        set kind macro
+      } elseif {[[$sink getMTerm] getName] eq "SI" && $kind ne "macro"} {
+        set kind scan
+      }
     }
   }
   dict incr classes $kind
 }
-puts [format "hold buffers: %d, scan shift (Q to SI) %d, macro inputs %d, other functional %d" \
-  $hold_count [dict get $classes scan] [dict get $classes macro] [dict get $classes functional]]
+puts [format "hold buffers: %d, scan shift (Q to SI) %d, input ports %d, macro inputs %d, other functional %d" \
+  $hold_count [dict get $classes scan] [dict get $classes input] [dict get $classes macro] [dict get $classes functional]]
+puts "hold buffer cells: $hold_masters"
 exit $failures
