@@ -696,10 +696,17 @@ macros                          off the register tree; a branch from the root
 cfg_clk                         its own small tree, delayed at the port by a
                                 chain of BUFx2 to the mean core_clk arrival
                                 at the slow corner, since paths between the
-                                clocks are timed as synchronous
+                                clocks are timed as synchronous; after
+                                routing, the chain's buffers change Vt
+                                flavour one by one while that brings the two
+                                means closer on extracted parasitics
 scan chains                     restitched after the tree in the order of a
                                 depth-first walk of it, so that neighbours on
-                                a chain share a leaf or a nearby branch
+                                a chain share a leaf or a nearby branch; the
+                                branches of a net are walked from the latest
+                                clock arrival (fast corner) to the earliest,
+                                so that a hop between branches is captured no
+                                later than it is launched
 =============================== ==============================================
 
 The gate copies share their gate's enable and test enable, so they change
@@ -709,6 +716,35 @@ gates, clocked about 100 ps ahead of the registers.
 
 The resulting insertion, skew, clock-pin slew and hold repair are given by
 ``make clock-report`` and recorded for each run in the run records.
+
+Hold repair
+-----------
+
+Hold is repaired after the tree on placement parasitics, at global route,
+and after detailed routing on extracted parasitics. The margin before
+routing covers the difference between the estimate and the routed
+sign-off slack, which was measured endpoint by endpoint at the fast corner
+(run "Hold margins by class"). It differs by class of path:
+
+================================= ================ ==========================
+class                             sign-off minus   margin before routing
+                                  estimate, 1% of
+                                  endpoints
+================================= ================ ==========================
+register to register (scan shift  -2.0 to -5.1 ps  5 ps
+and functional)
+from input ports                  -12.9 ps         15 ps
+to and from the macros            -9.5 ps          15 ps
+================================= ================ ==========================
+
+The repair uses the kit's delay cells (HB1xp67 to HB4xp67) first and
+buffers for what a delay cell cannot mend within the setup margin. An
+input port needs delay because its hold check carries the 5% derate on the
+whole insertion delay at both ends with no common path credit (about
+20 ps at the fast corner), and the 8 ps uncertainty. After routing, the
+ECO stage repairs what is left to 3 ps: by a slower Vt flavour of the
+launching register or a data cell first, which moves no wire, then by
+delay cells and buffers with an incremental route.
 
 Power grid and layers
 ---------------------

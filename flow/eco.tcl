@@ -430,7 +430,10 @@ if {$repair_hold && !$repair_design} {
   set middle [figures]
   print_figures "after hold Vt swap" $middle
   set repair_setup [any_failing $middle 1]
-  set repair_hold [expr {[sta::worst_slack -min] < $eco_hold_margin}]
+  # An incremental route of the whole block takes half an hour a pass and
+  # most of the machine's memory, so buffers come in only for an endpoint
+  # that the swap left failing, not for one inside the margin.
+  set repair_hold [any_failing $middle 3]
 }
 set swapped [dict merge $aligned $swapped]
 
