@@ -209,7 +209,11 @@ proc route {block drt_args} {
       error $message
     }
     foreach pin_name $pins {
-      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+      # the router prints the database's own name, escapes and all
+      set iterm [$block findITerm $pin_name]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+      }
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "$message on $pin_name, which has no net"
       }
