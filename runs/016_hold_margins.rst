@@ -130,3 +130,39 @@ write-mask inputs, driven by one register each through a long net, whose
 setup slack could not take a delay cell; buffers alone now take those
 (the second round above). Global route: no overflow, 91,278 nets routed
 against 96,515 in the release, 20.9% of the routing resource used.
+
+ECO stage on the release database
+---------------------------------
+
+The new ECO stage ran twice on a copy of the release's ``5_2_route.odb``
+(six threads), with the hold target raised above the release's worst hold
+so that the hold repair had work to do.
+
+With a target of 8 ps, the delay chain took cfg_clk from 29.0 ps late to
+0.0 ps at the slow corner by 9 of its 15 buffers in SLVT, the setup swap
+did what it did in the release (46 cells, +11.2 ps), and one launching
+register in RVT took the worst hold from 5.9 to 9.4 ps. Nothing needed new
+wires, and the stage took 144 s:
+
+.. code-block:: text
+
+   [INFO FLW-0931] eco: cfg_clk mean arrival +29.0 ps from core_clk at the slow corner, -0.0 ps after 9 of 15 delay buffers changed flavour
+   [INFO FLW-0930] eco: hold Vt round 1, 1 of 1 cells slowed, hold 9.4 ps
+   [INFO FLW-0925] eco: 0 cells added, 56 resized, 0 nets rerouted in 144 s
+
+With a target of 15 ps the hold swap slowed 7 cells, one of them an RVT
+XOR whose slow-corner Liberty lacks arcs that the fast one has (STA-1111
+at every two-corner session), and the design's worst setup then read
+-1,172 ps. The swap now keeps a change only where the cell stays timed and
+the design's worst setup does not fall. The second repair then added two
+delay cells and rerouted four nets. Its incremental detailed route went
+over the whole block: the first pass took about 30 minutes and 32 GB and
+ended with 1,276 violations, and the second pass was at 40% with 1,503
+when the kernel killed the session for memory, because the release run's
+own detailed route had started beside it. The second repair has therefore
+still not completed on this design.
+
+Since a pass of that route costs half an hour and most of the machine, the
+stage now adds buffers and reroutes only where an endpoint still fails
+after the Vt swap, and leaves endpoints inside the 3 ps target to the swap
+alone.

@@ -202,3 +202,27 @@ standard-cell area that the flow reports.
      - 0
      - 12,612
      - Release run
+   * - hold-12h
+     - 07b6475
+     - 12
+     - global route, on release-12g's placement
+     - 91,298
+     - +10.0
+     - --
+     - 0
+     - 0
+     - not run
+     - --
+     - Hold margins by class
+   * - release-12i
+     - 07b6475
+     - 12
+     - detailed route, ECO stage not finished
+     - 91,298
+     - -8.6
+     - --
+     - 1
+     - 0
+     - 0
+     - --
+     - Release 1.1 run

@@ -10,12 +10,18 @@ with four record buffers (`fakeram_256x128`) and four counter banks
 OpenROAD-flow-scripts with the project's own floorplan, power grid, scan and
 repair hooks.
 
-Status: signed off. `make signoff` on a clean checkout of commit dfcbbe7
-(run "Release run" in `runs/`) gives SIGNOFF PASS: 27 checks pass, the
-rest are not applicable (lock, frozen, antenna, rebuilt, levels, faults,
-record), and the project's own scripts pass. `signoff run --release` on
-the same database: see "Release 1.0" below. Figures below come from that
-run (row release-12g in `runs/runs.rst`) unless marked.
+Status: release 1.0 is signed off. `make signoff` on a clean checkout of
+commit dfcbbe7 (tag `release-1.0`, run "Release run" in `runs/`) gives
+SIGNOFF PASS: 27 checks pass, the rest are not applicable (lock, frozen,
+antenna, rebuilt, levels, faults, record), and the project's own scripts
+pass. The table below gives that run's figures (row release-12g in
+`runs/runs.rst`) unless marked.
+
+The flow on main has changed since: hold repair by class of path with the
+kit's delay cells, scan chains ordered by clock arrival, and an ECO stage
+that aligns cfg_clk and repairs hold by Vt flavour before buffers (see
+"Work after release 1.0"). Its first full run has not yet reached
+sign-off, so main is not signed off.
 
 ## Targets and results
 
@@ -80,6 +86,7 @@ statistics unit and record writer (teal) east of the macros, the tables
 | `make views` | hand-off views in `build/views`: GDS, LEF, Liberty for the slow, typical and fast corners, netlists, SPEF, SDC for each mode |
 | `make views-check`, `make views-check-demo` | the views read back by OpenSTA, a pin parser and KLayout; the demonstration on spoiled views |
 | `make power-reports` | the three 20,000-cycle power runs, a report for each and the ratio table in `build/views/power` |
+| `make hold-slack` | every endpoint's hold slack, class and skew at one corner and mode (`HOLD_DB`, `HOLD_SPEF`, `HOLD_CORNER`, `HOLD_MODE`); `tclsh scripts/hold_compare.tcl` compares two such listings by class |
 
 Tools: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts
@@ -96,31 +103,66 @@ Verilator, Icarus Verilog, KLayout, Python 3 with pytest.
 
 ## Open items
 
-Nothing that sign-off judges is open: `signoff/pending` is empty. These
+Open items of a sign-off run stand in `tb/pending`, the project's only
+list (it replaced `signoff/pending`); it is empty, since release 1.0 has
+nothing open and the flow on main has not yet reached sign-off. These
 weaknesses stay listed:
 
-- Hold repair stays in the thousands (4,994 buffers against an aim of a few
-  hundred): with the chains in clock-tree order, a shift path between flops
-  of one leaf has about 20 ps of hold slack at FF, equal to the flow's hold
-  margin (run "Clock tree from the floorplan").
-- Setup at SS is met by the ECO stage's Vt swap of 46 cells (run "ECO by
-  Vt swap"); before it, detailed routing left one endpoint of the update
-  engine at -11.1 ps. The stage's second repair (sizing and buffering with
-  an incremental route) has not completed on this design: its retry on
-  DRT-1231 was rewritten to read the router's output and has not run since,
-  because no later run needed new routing.
-- After routing, cfg_clk reaches its registers 29 ps after core_clk at SS
-  (376.5 against 347.6 ps mean); the delay chain is sized on placement
-  estimates. Both clocks' port registers are within their limits.
-- `u_input/s0_first` starts 22 of the 50 worst paths after the tree and
+- Release 1.1 is not done: its run had not reached sign-off (see "Work
+  after release 1.0"), so its power ratios, clock arrivals at TT, cell
+  area and hold slack at sign-off are not yet measured.
+- In release 1.0, 4,994 hold buffers stand in the layout, and cfg_clk
+  reaches its registers 29 ps after core_clk at SS (376.5 against
+  347.6 ps mean).
+- The ECO stage's second repair (buffers with an incremental route) has
+  not completed on this design. In the release 1.1 run it was needed for
+  35 slew misses on the scan enable's fanout, and its route went over the
+  whole block at about 25 minutes a pass; the first attempt stopped on
+  DRT-1231, whose retry then failed to find the pin (fixed in 71ba4a2).
+  The cause of those misses lies before routing and is not yet fixed: the
+  global route stage's repair judged the scan enable's long nets on its
+  estimates, and with the lower hold margin no hold buffer splits them.
+- Input ports need their hold delay: an input's hold check carries the 5%
+  derate on the whole insertion delay at both ends, with no common path
+  credit, and the 8 ps uncertainty (run "Hold margins by class").
+  They take 230 of the 244 hold cells of the release 1.1 run.
+- `u_input/s0_first` starts many of the worst paths after the tree and
   drives all four lanes; it is not copied by lane.
 - Cell count: 91,298 against the estimate of 48,000 (within the bar of
   96,000).
 - Survivors of the mutants: two in lane logic that a never-negative value
   makes dead, one clock gate stuck open (power only), one in the update
   engine (`layer_seen[0]` stuck at 1).
-- Macro timing, macro power (42.51 mW) and the static drop rest on
-  typical-only macro views and are estimates.
+- Macro timing, macro power and the static drop rest on typical-only macro
+  views and are estimates.
+
+## Work after release 1.0
+
+Run "Hold margins by class" measured sign-off's hold slack on the release
+database against the tree stage's estimate, endpoint by endpoint: register
+paths lost at most 5 ps in 99% of endpoints, input ports 13 ps and macro
+paths 10 ps. The 4,994 hold buffers of release 1.0 were 4,263 on scan
+shift, 599 on input ports and 132 other functional. The flow now repairs
+register paths to 5 ps and port and macro paths to 15 ps, with the kit's
+delay cells (HB4xp67) before buffers, and walks each clock net's branches
+from the latest arrival when it restitches the chains. The ECO stage first
+gives the cfg_clk delay chain's buffers the Vt flavour that brings the two
+clocks' mean arrivals together on extracted parasitics, then repairs setup
+and hold by Vt flavour, and only then by buffers with an incremental route.
+
+The release 1.1 run (run "Release 1.1 run", commit 07b6475 to detailed
+routing) gave, before its ECO stage:
+
+| figure | release 1.0 | release 1.1 run |
+|---|---|---|
+| hold cells after routing | 4,994 BUFx2 (4,266 scan shift, 728 other) | 244 (243 HB4xp67, 1 BUFx2): 230 input ports, 9 functional, 5 scan shift |
+| routed nets | 96,515 | 91,284 |
+| cfg_clk mean arrival against core_clk, SS, extracted | +29.0 ps (sign-off: 376.5 against 347.6) | +29.5 ps before the ECO stage, +0.4 ps after its Vt change of 9 of the 15 chain buffers (ECO's extraction) |
+| tree, global route, detailed route (s) | 693, 707, 6,571 | 448, 444, 5,006 |
+
+The ECO stage then needed its incremental route for slew misses on the
+scan enable's fanout (see Open items), and the run had not reached
+sign-off when this was written.
 
 ## Release 1.0
 
