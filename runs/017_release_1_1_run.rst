@@ -81,8 +81,13 @@ Second ECO attempt
 
 From the same extraction, with the retry fixed (commit 71ba4a2), the stage
 took the same course: the chain's Vt change left cfg_clk +0.4 ps from
-core_clk, and the incremental route went 1,737 violations after its first
-pass, as before.
+core_clk, and the incremental route went 1,737 and 1,490 violations after
+its first two passes, as before. In the third pass the router reported
+DRT-1231 on the same pin again at 60% and carried on (1,485 violations at
+70%, 33.6 GB). A retry, if the pass ends in the error, destroys that net's
+wires and starts the route again from its first pass, about 50 minutes
+more, so the attempt could not end within this working session and was
+stopped with it.
 
 State
 -----

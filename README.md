@@ -118,7 +118,9 @@ weaknesses stay listed:
   not completed on this design. In the release 1.1 run it was needed for
   35 slew misses on the scan enable's fanout, and its route went over the
   whole block at about 25 minutes a pass; the first attempt stopped on
-  DRT-1231, whose retry then failed to find the pin (fixed in 71ba4a2).
+  DRT-1231, whose retry then failed to find the pin (fixed in 71ba4a2);
+  the second attempt met DRT-1231 on the same pin in its third pass and
+  did not finish.
   The cause of those misses lies before routing and is not yet fixed: the
   global route stage's repair judged the scan enable's long nets on its
   estimates, and with the lower hold margin no hold buffer splits them.
