@@ -742,9 +742,9 @@ buffers for what a delay cell cannot mend within the setup margin. An
 input port needs delay because its hold check carries the 5% derate on the
 whole insertion delay at both ends with no common path credit (about
 20 ps at the fast corner), and the 8 ps uncertainty. After routing, the
-ECO stage repairs what is left to 3 ps: by a slower Vt flavour of the
-launching register or a data cell first, which moves no wire, then by
-delay cells and buffers with an incremental route.
+ECO stage repairs hold to 3 ps by a slower Vt flavour of the launching
+register or a data cell, which moves no wire. An endpoint that still
+fails then gets delay cells or buffers with an incremental route.
 
 Power grid and layers
 ---------------------
