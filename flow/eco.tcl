@@ -412,7 +412,9 @@ if {[dict size $aligned] > 0} {
 set before [figures]
 print_figures before $before
 
-set repair_design [expr {[any_failing $before 4] || [any_failing $before 5] || [any_failing $before 6]}]
+# Slew and capacitance are sign-off limits. The fanout limit is the flow's
+# own pre-route target (flow/post_cts.tcl) and is only reported here.
+set repair_design [expr {[any_failing $before 4] || [any_failing $before 5]}]
 set repair_setup [any_failing $before 1]
 set repair_hold [expr {[sta::worst_slack -min] < $eco_hold_margin}]
 

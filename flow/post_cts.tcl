@@ -158,6 +158,19 @@ utl::info FLW 913 [format "cts: %d delay buffers on cfg_clk, mean arrival %.1f p
 # the port budgets follow the new arrival
 source $::env(DMAP_SDC)
 estimate_parasitics -placement
+
+# The hooks above lengthen nets that placement had repaired: a clock gate and
+# its copies move to their register groups, away from the drivers of their
+# enable and test enable, and the scan chains take a new order. And routing
+# slows the far loads of a net of high fanout well beyond the placement
+# estimate (run "Slew after routing": at 48 loads and more the routed slew
+# was 1.3 to 2.1 times the estimate, below 32 loads at most 234 ps). So a
+# fanout limit of the flow's own, not a sign-off limit, and a repair of slew,
+# capacitance and fanout before timing repair. The limit goes into the
+# stage's SDC and so holds for global route's repair too.
+set_max_fanout $::env(DMAP_MAX_FANOUT) [current_design]
+repair_design_helper
+estimate_parasitics -placement
 repair_timing_helper -setup
 source $::env(DMAP_FLOW)/hold_repair.tcl
 repair_hold_by_class $::env(HOLD_SLACK_MARGIN) $::env(DMAP_PORT_HOLD_MARGIN)
