@@ -34,3 +34,16 @@ hold-slack: $(figures_vars)
 	$(call figures_tcl,$(DMAP_ROOT)/scripts/hold_slack.tcl,HOLD_DB=$(abspath $(HOLD_DB)) \
 	  HOLD_SPEF=$(if $(HOLD_SPEF),$(abspath $(HOLD_SPEF))) HOLD_CORNER=$(HOLD_CORNER) \
 	  HOLD_MODE=$(HOLD_MODE) HOLD_OUT=$(abspath $(HOLD_OUT)))
+
+SLEW_DB ?= $(FLOW_RESULTS)/5_2_route.odb
+SLEW_SPEF ?= $(FLOW_RESULTS)/5_2_eco.spef
+SLEW_OUT ?= $(DMAP_ROOT)/build/slew/$(basename $(notdir $(SLEW_DB))).tsv
+
+.PHONY: slew-compare
+
+# worst load slew of each net of 8 loads or more, routed against the
+# placement estimate, by fanout
+slew-compare: $(figures_vars)
+	mkdir -p $(dir $(SLEW_OUT))
+	$(call figures_tcl,$(DMAP_ROOT)/scripts/slew_compare.tcl,SLEW_DB=$(abspath $(SLEW_DB)) \
+	  SLEW_SPEF=$(abspath $(SLEW_SPEF)) SLEW_OUT=$(abspath $(SLEW_OUT)))

@@ -69,7 +69,7 @@ export DMAP_PORT_HOLD_MARGIN = 15
 export DMAP_ECO_HOLD_MARGIN = 3
 export SLEW_MARGIN = 10
 # fanout limit of the flow's own, set after the clock tree (flow/post_cts.tcl)
-export DMAP_MAX_FANOUT = 32
+export DMAP_MAX_FANOUT = 64
 export PRE_CTS_TCL = $(DMAP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(DMAP_FLOW)/post_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L

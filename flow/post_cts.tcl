@@ -163,11 +163,13 @@ estimate_parasitics -placement
 # its copies move to their register groups, away from the drivers of their
 # enable and test enable, and the scan chains take a new order. And routing
 # slows the far loads of a net of high fanout well beyond the placement
-# estimate (run "Slew after routing": at 48 loads and more the routed slew
-# was 1.3 to 2.1 times the estimate, below 32 loads at most 234 ps). So a
-# fanout limit of the flow's own, not a sign-off limit, and a repair of slew,
-# capacitance and fanout before timing repair. The limit goes into the
-# stage's SDC and so holds for global route's repair too.
+# estimate (run "Slew after routing": at 64 loads and more up to 2.1 times
+# the estimate and 328 ps against the limit of 320, at 48 to 63 loads at
+# most 282 ps). So a fanout limit of the flow's own, not a sign-off limit,
+# and a repair of slew, capacitance and fanout before timing repair. A limit
+# of 32 put buffers on 491 nets and sent setup to -330 ps; 64 took 70 nets.
+# The limit goes into the stage's SDC and so holds for global route's
+# repair too.
 set_max_fanout $::env(DMAP_MAX_FANOUT) [current_design]
 repair_design_helper
 estimate_parasitics -placement
