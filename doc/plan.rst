@@ -746,6 +746,19 @@ ECO stage repairs hold to 3 ps by a slower Vt flavour of the launching
 register or a data cell, which moves no wire. An endpoint that still
 fails then gets delay cells or buffers with an incremental route.
 
+Slew and fanout before routing
+------------------------------
+
+The tree stage's hooks move clock gates to their register groups and
+restitch the scan chains, which lengthens nets that placement had
+repaired; the stage therefore repairs slew, capacitance and fanout on the
+placement estimate before its timing repair. The fanout limit is the
+flow's own, 64 loads, not a sign-off limit: at 64 loads and more the
+routed slew of a net was up to 2.1 times its placement estimate, so such
+a net cannot be repaired by the estimate (run "Slew after routing"). The
+limit stays in the stage's constraints, so global route's repair keeps
+it. The ECO stage reports fanout but repairs only sign-off's limits.
+
 Power grid and layers
 ---------------------
 
