@@ -70,11 +70,17 @@ Trial of the tree stage on release 1.1's placement, 6 threads:
 
    limit 32: Found 14 slew violations, 479 fanout violations, 1 capacitance
              Inserted 755 buffers in 491 nets; setup then -330.5 ps, 3,574 endpoints failing
+   limit 48: Found 15 slew violations, 187 fanout violations, 1 capacitance
+             Inserted 359 buffers in 200 nets; setup then 1,600 endpoints failing,
+             still -109.4 ps on a clock gate's test enable after 61 moves (stopped)
    limit 64: Found 16 slew violations, 55 fanout violations, 1 capacitance
              Inserted 155 buffers in 70 nets; setup then 564 endpoints failing,
              repaired to +10.1 ps with 71 buffers (72 before the change)
 
-A limit of 32 buffered the scan enable's and the selects' trees so deep
-that timing repair could not recover them; 64 is in the flow
+A limit of 32 or 48 buffered the scan enable's and the selects' trees so
+deep that timing repair could not recover them: the worst endpoints were
+clock gates' test enables, timed in the flow from the scan enable port's
+400 ps input delay (sign-off holds the scan enable constant in both modes
+and does not time these paths). 64 is in the flow
 (``DMAP_MAX_FANOUT``). Hold repair in the trial inserted 346 buffers, as
 before the change.
