@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Follow the scan chains of a netlist from scan_in[i] through SI pins,
-buffers and inverters to a scan_out port, and count flops and inversions."""
+buffers, the kit's hold delay cells (HB*) and inverters to a scan_out port, and count flops and inversions."""
 
 import argparse
 import re
@@ -47,7 +47,7 @@ def next_link(net, cells, loads, output_net):
             cell = cells[name]
             if pin == "SI" and cell.startswith("SDF"):
                 found.append((net, name, invert))
-            elif pin == "A" and depth < 64 and re.match(r"(BUF|INV)x", cell):
+            elif pin == "A" and depth < 64 and re.match(r"(BUF|INV)x|HB\dx", cell):
                 pending.append((output_net[name], invert ^ cell.startswith("INV"), depth + 1))
     return found
 
