@@ -65,13 +65,13 @@ Each clock has its own tree. The cfg_clk tree is far smaller, so a chain of
 BUFx2 cells at the cfg_clk port delays it to the mean core_clk arrival at
 the slow corner. The insertion that the block presents on each clock pin is
 the mean clock arrival at its registers, given below from the sign-off
-report of the run "Release run".
+report of the run "Release 1.1".
 
 ========== ============ ============ ============
 clock      slow (ps)    typical (ps) fast (ps)
 ========== ============ ============ ============
-core_clk   347.6        251.4        197.4
-cfg_clk    376.5        272.0        211.0
+core_clk   348.0        251.7        197.6
+cfg_clk    349.0        255.8        202.7
 ========== ============ ============ ============
 
 The port budgets count from this mean arrival, not from the clock pin. The
@@ -79,11 +79,12 @@ top-level tree must therefore be balanced with the block's clock pin taken
 as a sink of the insertion above, so that the edge reaches the block's
 registers at the same time as the top-level registers that talk to them.
 The Liberty views carry the insertion as minimum and maximum clock-tree
-path arcs. In the same run the registers on port paths lay within 34.7 ps
-of the mean on core_clk (524 registers, limit 50 ps) and within 3.2 ps on
+path arcs. In the same run the registers on port paths lay within 33.8 ps
+of the mean on core_clk (527 registers, limit 50 ps) and within 3.4 ps on
 cfg_clk (88 registers, limit 100 ps) at the slow corner. cfg_clk's mean
-arrival is 29 ps after core_clk's at the slow corner; paths between the
-domains are met with it.
+arrival is 1.0 ps after core_clk's at the slow corner and 4.1 ps at the
+typical one: after routing, the ECO stage sets the Vt flavour of the
+delay chain's buffers so that the two means agree on extracted parasitics.
 
 Resets
 ------
@@ -153,9 +154,9 @@ decoder's buffer must cover for the block to run at full rate.
 
 In scan shift the scan pins get 4 ns of the 10 ns period outside and the
 functional ports keep their budgets. In functional operation ``scan_en``
-and ``scan_mode`` must be held low. In the run "Release run" the least
-output setup slack was +83.2 ps at the slow corner (``llr_data[14]``) and
-the least output hold slack +25.9 ps at the fast corner
+and ``scan_mode`` must be held low. In the run "Release 1.1" the least
+output setup slack was +76.5 ps at the slow corner (``llr_data[8]``) and
+the least output hold slack +26.9 ps at the fast corner
 (``llr_data[66]``).
 
 LLR link and decoder feedback
@@ -206,7 +207,7 @@ corner. Sign-off feeds each net at ideal sources over the whole of its M9
 pin shapes, so the block's figure holds only where the SoC holds the straps
 at the supply. In a hierarchy the drops of the levels add and share the
 2%, so the top level must keep its own drop at the straps within what the
-block leaves. In the run "Release run" the block's drop was 1.19% on VDD
+block leaves. In the run "Release 1.1" the block's drop was 1.19% on VDD
 (8.35 mV) and 1.22% on VSS (8.53 mV), worst beside counter bank 2, within
 the limit. Each macro has a grid of its own (M5 and M7 straps joined up to
 M8) over its M4 supply pins.
@@ -275,8 +276,8 @@ any item fails:
 
 ``make views-check-demo`` must see each check fail on a LEF without
 ``det_data[0]``, a GDS at twice its size and a sign-off report with 10 ps
-less setup slack. On the views of the run "Release run" every item passed,
-with the OpenSTA slack at most 0.2 ps from sign-off's in both modes at both
+less setup slack. On the views of the run "Release 1.1" every item passed,
+with the OpenSTA slack at most 0.4 ps from sign-off's in both modes at both
 corners, and the demonstration saw each spoiled view fail.
 
 The kit's clock gate (ICG) conditions its falling CLK to GCLK arc on
@@ -303,12 +304,12 @@ standard-cell power, since the macro power does not follow the activity.
 ============ ========== =========== =============== ============= =======
 run          total (mW) macros (mW) std cells (mW)  of full load  limit
 ============ ========== =========== =============== ============= =======
-full load    74.62      42.51       32.11           100%
-idle         47.05      42.51       4.54            14.13%        15%
-quarter load 52.79      42.51       10.27           31.99%        40%
+full load    74.22      42.51       31.71           100%
+idle         47.05      42.51       4.54            14.30%        15%
+quarter load 52.70      42.51       10.19           32.12%        40%
 ============ ========== =========== =============== ============= =======
 
-The figures are from the run "Release run". The activity comes
+The figures are from the run "Release 1.1". The activity comes
 from a simulation without cell delays, so glitch power is left out.
 
 Estimates
@@ -327,15 +328,14 @@ estimates:
 Open items
 ----------
 
-The block is signed off: ``make signoff`` on commit dfcbbe7 gives SIGNOFF
-PASS (run "Release run"). These weaknesses remain:
+The block is signed off: ``make signoff`` on commit 872ac8c gives SIGNOFF
+PASS (run "Release 1.1"). These weaknesses remain:
 
-- Setup at the slow corner is met by +16.6 ps after the flow's ECO stage
-  swapped 46 cells to a faster Vt; the block has little setup margin for
-  a top level that sees more clock uncertainty than the specification's.
-- Hold slack is +6.1 ps at the fast corner (``hd_tag[2]``), and 4,994 hold
-  buffers stand in the layout, 4,266 of them on scan shift paths.
-- cfg_clk reaches its registers 29 ps after core_clk at the slow corner.
+- Setup at the slow corner is met by +2.5 ps; the block has little setup
+  margin for a top level that sees more clock uncertainty than the
+  specification's.
+- Hold slack is +3.7 ps at the fast corner, on an input port
+  (``det_data[86]``); 230 of the 244 hold cells delay input ports.
 - Synthesis gives 91,298 cells against the estimate of 48,000 (bar 96,000).
 - Four mutants survive: two in lane logic made dead by a never-negative
   value, a clock gate stuck open (power only), and one in the update

@@ -226,3 +226,27 @@ standard-cell area that the flow reports.
      - 0
      - --
      - Release 1.1 run
+   * - slew-12k
+     - 872ac8c
+     - 12
+     - clock tree and global route, on release-12i's placement
+     - 91,298
+     - +10.0
+     - --
+     - 0
+     - 0
+     - not run
+     - --
+     - Slew after routing
+   * - release-12j
+     - 872ac8c
+     - 12
+     - GDS, full sign-off, SIGNOFF PASS
+     - 91,298
+     - +2.5
+     - 0
+     - 0
+     - 0
+     - 0
+     - 12,263
+     - Release 1.1
