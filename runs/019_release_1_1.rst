@@ -195,7 +195,8 @@ Power
 Standard-cell power (TT, 20,000-cycle runs): full load 31.71 mW, idle
 4.54 mW (14.30%, limit 15%, margin 0.70 points), quarter load 10.19 mW
 (32.12%, limit 40%, margin 7.88 points). Release 1.0: 32.11 mW, 14.13%,
-31.99%. Release 1.0's per-instance power report put its 4,994 hold buffers
+31.99%. Release 1.0's per-instance power report put its 5,730 instances named
+``hold*`` (the repair's buffers, the 4,994 of the clock report among them)
 at 0.54 mW at full load and 0.01 mW at idle, so their removal moved the
 idle share by about 0.2 points; idle is mostly the clock tree (2.42 mW)
 and the registers (1.33 mW) there.
