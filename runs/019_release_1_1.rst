@@ -200,3 +200,42 @@ Standard-cell power (TT, 20,000-cycle runs): full load 31.71 mW, idle
 at 0.54 mW at full load and 0.01 mW at idle, so their removal moved the
 idle share by about 0.2 points; idle is mostly the clock tree (2.42 mW)
 and the registers (1.33 mW) there.
+
+The ECO stage's second repair
+-----------------------------
+
+Release 1.1 did not need the ECO stage's second repair (buffers and an
+incremental route). It ran on the routed database of run "Release 1.1
+run" (commit 07b6475, 35 slew misses at SS and 56 at FF), with the ECO
+stage of commit 285eb6a (the same as 872ac8c's), eight threads.
+
+- Third attempt (07:12): stopped by the kernel for memory at 30% of its
+  first pass, when the release's sign-off run started beside it; it had
+  been started with the kernel's kill preference set to itself.
+- Fourth attempt (08:10), alone but for the release's ``--release`` run
+  and views in its first half hour:
+
+.. code-block:: text
+
+   [INFO FLW-0920] eco as routed slow: setup -8.6 ps (1 failing), hold -0.4 ps (1 failing), over slew 35, cap 0, fanout 0
+   [INFO FLW-0931] eco: cfg_clk mean arrival +29.5 ps from core_clk at the slow corner, -1.9 ps after 10 of 15 delay buffers changed flavour
+   repair_design: Found 5 slew violations. Inserted 6 buffers in 5 nets.
+   repair_timing -setup: 7 endpoints, -8.6 -> +14.0 ps, Inserted 4 buffers.
+   [INFO FLW-0922] eco: 11 cells added, 10 resized, 0 moved, 0 removed, 19 nets to reroute
+   detailed route pass 1: 1,737 violations (19 min, 34.4 GB peak)
+   detailed route pass 2: 1,490 (16 min)
+   pass 3, 60%: [ERROR DRT-1231] Pin u_lane_1/g_dim\[0\].s3_product\[8\]$_DFF_P_/D does not have access point
+   [WARNING FLW-0927] eco: ... u_lane_1/g_dim\[0\].product\[8\] is routed again
+   retry pass 1: 3,222 (19 min); pass 2: 2,975 (17 min)
+   retry pass 3, 90%: [ERROR DRT-1231] on u_update/agree\[20\]$_SDFFCE_PP0P_/SI and
+                      u_update/log_disagree_third\[1\]$_DFFE_PP_/SE
+   [WARNING FLW-0927] ... u_update/_0045_ is routed again; ... net10384 is routed again
+
+It was stopped at 09:52, in its second retry, before it would have ended
+within the session. What it shows: the repair itself is small (11 cells,
+19 nets), but the router's passes cover the whole block at 16 to 19
+minutes and over 30 GB each, start from 1,700 to 3,200 violations though
+only 19 nets lost their wires (M1 and M2 spacing about the pins, from
+access points chosen anew), and meet DRT-1231 on pins of nets that were
+not touched; each retry starts the route again. The second repair
+therefore has still not completed on this design.

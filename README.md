@@ -116,12 +116,13 @@ nothing open at sign-off. These weaknesses stay listed:
   the 244 hold cells, and their sign-off slack lay up to 20 ps under the
   tree stage's estimate, against a margin of 15 ps (run "Release 1.1").
 - The ECO stage's second repair (buffers with an incremental route) has
-  not completed on this design. Release 1.1 did not need it. Runs of it on
-  the previous attempt's routed database: the first stopped on DRT-1231,
-  the second met DRT-1231 again in its third pass (a pass over the whole
-  block takes about 20 minutes and 32 GB), the third was stopped by the
-  kernel for memory beside the release's sign-off run, and the fourth
-  is given under "Release 1.1".
+  not completed on this design. Release 1.1 did not need it. On the
+  previous attempt's routed database (35 slew misses) it added 11 cells
+  and rerouted 19 nets, but each pass of the router covered the whole
+  block (16 to 19 minutes, over 30 GB), began from 1,700 to 3,200
+  violations, and met DRT-1231 on untouched nets' pins in its third pass,
+  after which each retry starts the route again (run "Release 1.1"). A
+  release that needs buffers after routing is at risk.
 - Idle power is 14.30% of full load against 15%, a margin of 0.70 points:
   the clock tree and the registers' clock pins are most of it (2.4 and
   1.3 mW of 4.5 mW at idle in release 1.0's power report).
