@@ -15,8 +15,8 @@ commit 872ac8c (run "Release 1.1" in `runs/`) gives SIGNOFF PASS: 27 checks
 pass, the rest are not applicable (lock, frozen, antenna, rebuilt, levels,
 faults, record). The project's own scripts pass on that database, the scan
 shift with the chain tracer of commit 14c84ca (see "Release 1.1"). Commit
-14c84ca and the commits after it change measurement scripts and documents
-only. The table below gives that run's figures (row release-12j in
+14c84ca and the commits after it change only that tracer, records and
+documents. The table below gives that run's figures (row release-12j in
 `runs/runs.rst`) unless marked. Release 1.0 (commit dfcbbe7, tag
 `release-1.0`) stays buildable at its tag.
 
