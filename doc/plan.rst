@@ -715,7 +715,9 @@ A full cluster is 18 cells, a small one 9. On release 1.1's placement
 full (31 control, 4 register) and 59 small: 1,161 cells, 152.2 um2, about
 1.2% of the standard cells and of their area, 129 of them flops; the
 largest distance from a standard cell to a cluster centre was 13.9 um.
-The release figures are in the run records and the README.
+The clock gates of the spare flops (below) add three cells a row and
+one for the register clusters: 27 cells. The release figures are in the
+run records and the README.
 
 Flavour. All spares are LVT, the flavour of the block's flops and clock
 buffers and the middle of the three that the flow uses: a metal fix cannot
@@ -730,17 +732,31 @@ them, and the ECO stage's Vt swaps pass them by (they also skip spare flops
 by name). The database then refuses to change their connections until a
 metal ECO releases the cells that it uses.
 
-Flops. Spare flops are scan flops, the block's only flop type, clocked
-straight from the clock root (``core_clk``, or ``cfg_clk`` in the register
-clusters) with ``scan_en`` on their scan enable, and left free for the tree
-builder, which places them on its leaves like any register. The tree stage
-restitches the chains in tree order and puts the spare flops on them with
-the rest: full scan stays full (every flop but the reset synchronizers on
-a chain), and a spare flop that a later fix puts to use is scanned without
-restitching. The chains grow by 129 flops (1.5%). In function a spare
-flop's data input is tied and its output does not toggle, so what it costs
-in idle power is its clock pin and its share of the tree; the power runs
-of each release give the figure.
+Flops. Spare flops are scan flops, the block's only flop type, with
+``scan_en`` on their scan enable. Release 1.2's first run clocked them
+straight from the clock root, and its idle power rose from 14.30% to
+15.49% of full load (limit 15%): the spare flops' own clock pins took
+0.157 mW and the tree buffers that served only them another 0.148 mW of
+the 4.98 mW idle standard-cell power (power run "idle" of run "Release 1.2
+and 1.2.1", per instance). So each row of the grid has one clock gate
+(``spare_gate_r0`` to ``spare_gate_r7``, ``spare_gate_cfg`` for the
+register clusters on ``cfg_clk``), an ``ICGx1`` like the block's own gates,
+placed at the row's cluster nearest the core's middle column, with its
+clock pin on the clock root and ``scan_en`` on its scan enable. Its enable
+comes from an enable flop (``spare_gate_*_en``, a scan flop on the clock
+root) whose data input is tied high by its own tie cell (``*_hi``): from the
+first clock edge on its output is low and the gate is shut, so in function
+the gated branch does not toggle. The timer sees a live enable, not a
+constant, so the spare flops are clocked and timed in every mode as the
+block's other gated registers are; the scan enable opens the gates for
+shift. Gates, enable flops and spare flops are left free for the tree
+builder, which builds a branch under each gate. The tree stage restitches
+the chains in tree order and puts the spare flops and enable flops on them
+with the rest: full scan stays full (every flop but the reset
+synchronizers on a chain), and a spare flop that a later fix puts to use
+is scanned without restitching. A fix that uses a spare flop moves its
+row's gate enable from the enable flop onto the gate's tie-high net
+(``spare_gate_rN_hi``), a metal-only change that opens the row's gate.
 
 Check. ``make spare-report`` (on the placed database in continuous
 integration, on the final one in ``make signoff``) prints the count, the
@@ -748,7 +764,10 @@ mix, the area and the largest distance from a standard cell to its
 nearest cluster, and fails on a missing cluster, a cell of the wrong kind,
 a lost dont_touch, an unused spare whose input is off its tie net or whose
 output drives anything but a scan chain, a spare flop not clocked from a
-clock port, or a distance over 15 um. ``make spare-report-demo`` removes
+clock port through a spare clock gate, a spare gate whose enable is not
+its enable flop's output (or, with ``--used``, its tie-high net) or whose
+enable flop's data input is off its tie-high cell, or a distance over
+15 um. ``make spare-report-demo`` removes
 one cluster from the placed database and must see the report fail.
 
 Metal-only ECO
@@ -771,6 +790,23 @@ to the signed-off database and writes flow variant ``eco``:
   shape into the patched database; the copy is compared with the router's
   shapes net by net. ``ECO_TOP_LAYER`` (M4) keeps new wires low, so the
   masks above change only where a changed net's old wire was.
+- The router keeps no corner-to-corner spacing (M2 and M3, 20 nm) between
+  its new wires and the held special wiring: release 1.2.1's first
+  routing left five such pairs, and release 1.2's own ECO stage two.
+  So ``flow/eco_drc.tcl`` runs the router's design-rule check
+  (``check_drc``) on the written database, where every net is a regular
+  wire again, over a box around each rerouted net. The check works in
+  windows of the global-routing grid and can report a corner where a
+  window's edge cuts a shape, so it runs on two grids (1.871 and
+  2.43 um) and a marker counts when both give it. For each marker on a
+  rerouted net, the held neighbour is released (it loses its wire and is
+  routed with the changed nets, so that the router keeps its spacing to
+  it) when its wire lies wholly at or below ``ECO_TOP_LAYER``; otherwise
+  the marker's box, grown by 5 nm, becomes a routing blockage on its
+  layer. The routing then starts again from the patched DEF in a new
+  process (a router once started does not see blockages added later),
+  and the check repeats, at most four rounds; a marker left after them,
+  an unrouted net or a routing violation fails the step.
 - ``flow/eco_finish.tcl`` fills as the base's ECO stage did (no gap appears
   when no cell moves, and a change in the fill count fails the step), and
   the stock final report and GDS steps of the flow variant follow.

@@ -14,6 +14,17 @@ routing then work on the changed nets alone, and their new wires are copied
 shape for shape into IN.odb, which is written as OUT.odb. Every other net's
 wiring in OUT.odb is IN.odb's, untouched.
 
+The router keeps no corner-to-corner spacing between its new wires and the
+held special wiring (runs "Release 1.2 and 1.2.1"). So the router's own
+check (flow/eco_drc.tcl) runs on OUT.odb, where all nets are regular wires,
+around the rerouted nets. A marker between a rerouted net and a held net
+whose wire lies wholly at or below the top layer releases that neighbour:
+it loses its wire and is routed with the changed nets, so that the router
+keeps its spacing to it. Any other marker becomes a routing blockage. The
+routing then starts again from the patched DEF in a new process (a started
+router does not see blockages added later), at most CHECK_ROUNDS times. A
+marker left after that fails the step.
+
 The flow's settings come from the environment (vars.sh): TECH_LEF, SC_LEF,
 ADDITIONAL_LEFS, FASTROUTE_TCL, MIN_ROUTING_LAYER and the router's options.
 DMAP_ECO_TOP_LAYER (optional) keeps the new wires at or below a layer, so
@@ -21,6 +32,9 @@ that the layers above are not changed at all.
 """
 
 import os
+import re
+import shutil
+import subprocess
 import sys
 import time
 
@@ -32,6 +46,14 @@ from wires import wire_boxes  # noqa: E402
 
 THREADS = int(os.environ.get("NUM_CORES", "8"))
 PATCH_OPCODE = 14  # a rectangle in a wire's code (the database's WOP_RECT)
+HERE = os.path.dirname(os.path.abspath(__file__))
+# rounds of check and reroute after the first route; two grids for the check
+CHECK_ROUNDS = 4
+CHECK_STEPS = (1.871, 2.43)
+CHECK_MARGIN = 1000  # database units around each rerouted net's wire
+BLOCK_GROW = 5  # database units around a marker for its routing blockage
+MARKER = re.compile(r"violation type: (.*?)\n\s*srcs: (.*?)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - "
+                    r"\(([-\d.]+), ([-\d.]+)\) on Layer (\S+)")
 
 
 def log(message):
@@ -148,20 +170,96 @@ def copy_vias(source_block, target_block):
     return added
 
 
+def net_boxes(block, names):
+    """A box around each named net's wire, grown by CHECK_MARGIN, overlapping boxes merged."""
+    boxes = []
+    for name in names:
+        net = block.findNet(name)
+        if net is None or net.getWire() is None:
+            continue
+        shapes = list(wire_boxes(net.getWire()))
+        boxes.append([min(b[1] for b in shapes) - CHECK_MARGIN, min(b[2] for b in shapes) - CHECK_MARGIN,
+                      max(b[3] for b in shapes) + CHECK_MARGIN, max(b[4] for b in shapes) + CHECK_MARGIN])
+    merged = True
+    while merged:
+        merged = False
+        for i in range(len(boxes)):
+            for j in range(i + 1, len(boxes)):
+                a, b = boxes[i], boxes[j]
+                if a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]:
+                    boxes[i] = [min(a[0], b[0]), min(a[1], b[1]), max(a[2], b[2]), max(a[3], b[3])]
+                    del boxes[j]
+                    merged = True
+                    break
+            if merged:
+                break
+    return boxes
+
+
+def read_markers(path, dbu):
+    """Markers of a check_drc report: (type, layer, nets, box in database units)."""
+    text = open(path).read()
+    markers = set()
+    for kind, sources, x0, y0, x1, y1, layer in MARKER.findall(text):
+        nets = frozenset(source[4:].replace("\\", "") for source in sources.split()
+                         if source.startswith("net:"))
+        markers.add((kind, layer, nets, tuple(round(float(v) * dbu) for v in (x0, y0, x1, y1))))
+    parsed = len(MARKER.findall(text))
+    if parsed != text.count("violation type:"):
+        raise SystemExit(f"[eco_route] FAIL {path}: {text.count('violation type:')} markers, {parsed} parsed")
+    return markers
+
+
+def check_rerouted(db_path, block, names, work, label):
+    """The router's check around the rerouted nets on the whole database (flow/eco_drc.tcl):
+    markers that touch a rerouted net and that both grids give."""
+    dbu = block.getDbUnitsPerMicron()
+    boxes = net_boxes(block, names)
+    box_file = os.path.join(work, f"eco_drc_{label}.boxes")
+    with open(box_file, "w") as handle:
+        for box in boxes:
+            handle.write(" ".join(str(v) for v in box) + "\n")
+    prefix = os.path.join(work, f"eco_drc_{label}")
+    env = dict(os.environ, DMAP_DRC_DB=db_path, DMAP_DRC_BOXES=box_file, DMAP_DRC_OUT=prefix,
+               DMAP_DRC_STEPS=" ".join(str(step) for step in CHECK_STEPS))
+    command = [os.environ.get("OPENROAD_EXE", "openroad"), "-no_init", "-no_splash", "-exit",
+               "-threads", str(THREADS), os.path.join(HERE, "eco_drc.tcl")]
+    with open(prefix + ".log", "w") as log_file:
+        result = subprocess.run(command, env=env, stdout=log_file, stderr=subprocess.STDOUT)
+    if result.returncode != 0 or "ECO DRC FINISHED" not in open(prefix + ".log").read():
+        raise SystemExit(f"[eco_route] FAIL the design-rule check did not finish, see {prefix}.log")
+    runs = [read_markers(f"{prefix}_{step}.rpt", dbu) for step in CHECK_STEPS]
+    names = set(names)
+    touching = [{m for m in run if m[2] & names} for run in runs]
+    confirmed = touching[0] & touching[1]
+    log(f"check {label}: {len(boxes)} boxes; markers on rerouted nets "
+        + ", ".join(f"{len(run)} on the {step} um grid" for run, step in zip(touching, CHECK_STEPS))
+        + f"; {len(confirmed)} on both")
+    for kind, layer, nets, box in sorted(confirmed, key=str):
+        log(f"  {kind} on {layer}: {' '.join(sorted(nets))} at {box[0] / dbu:.3f} {box[1] / dbu:.3f}")
+    return confirmed
+
+
 def main(in_path, nets_path, out_path, work):
     os.makedirs(work, exist_ok=True)
-    steps = []
+    round_index = int(os.environ.get("DMAP_ECO_ROUND", "0"))
+    steps_path = os.path.join(work, "eco_route_steps.txt")
+    blockages_path = os.path.join(work, "eco_blockages.txt")
+    released_path = os.path.join(work, "eco_released.txt")
+    if round_index == 0:
+        for path in (steps_path, blockages_path, released_path):
+            open(path, "w").close()
     start = time.time()
 
     def step(name):
         nonlocal start
         now = time.time()
-        steps.append((name, now - start))
+        with open(steps_path, "a") as handle:
+            handle.write(f"step {now - start:.0f} s {name}\n")
         log(f"{name}: {now - start:.0f} s")
         start = now
 
     changed = [line.strip() for line in open(nets_path) if line.strip() and not line.startswith("#")]
-    changed_set = set(changed)
     target_db = odb.dbDatabase.create()
     odb.read_db(target_db, in_path)
     target = target_db.getChip().getBlock()
@@ -171,9 +269,20 @@ def main(in_path, nets_path, out_path, work):
             raise SystemExit(f"[eco_route] FAIL net {name} is not in {in_path}")
         if net.getWire() is not None:
             raise SystemExit(f"[eco_route] FAIL net {name} still has its wire")
+    # neighbours that an earlier round's check released: routed again with
+    # the changed nets, so that the router keeps its spacing to them
+    released = [line.strip() for line in open(released_path) if line.strip()]
+    for name in released:
+        if target.findNet(name).getWire() is not None:
+            odb.dbWire_destroy(target.findNet(name).getWire())
+    changed += released
+    changed_set = set(changed)
     def_path = os.path.join(work, "eco_patched.def")
-    odb.write_def(target, def_path)
-    step("read and write the patched DEF")
+    if round_index == 0:
+        odb.write_def(target, def_path)
+        step("read and write the patched DEF")
+    else:
+        step(f"round {round_index}: read the patched database")
 
     # scratch database from the DEF
     tech = Tech()
@@ -185,8 +294,17 @@ def main(in_path, nets_path, out_path, work):
     scratch = design.getBlock()
     step("read the scratch database")
 
+    for name in released:
+        if scratch.findNet(name).getWire() is not None:
+            odb.dbWire_destroy(scratch.findNet(name).getWire())
     nets, shapes = hold_wires(scratch, changed_set)
     log(f"{nets} nets held as special wiring, {shapes} shapes")
+    # spots that an earlier round's check found: no new wire there
+    blockages = [line.split() for line in open(blockages_path) if line.strip()]
+    for layer, *box in blockages:
+        odb.dbObstruction_create(scratch, scratch.getTech().findLayer(layer), *(int(v) for v in box))
+    if blockages:
+        log(f"{len(blockages)} routing blockages from earlier checks")
     step("hold every other net")
 
     top = os.environ.get("DMAP_ECO_TOP_LAYER") or os.environ["MAX_ROUTING_LAYER"]
@@ -222,16 +340,57 @@ def main(in_path, nets_path, out_path, work):
     odb.write_db(target_db, out_path)
     step("copy the new wires and write the database")
 
+    # The router keeps no corner-to-corner spacing against the held special
+    # wiring. Check the rerouted nets on the whole database; a marker that
+    # touches one becomes a routing blockage for the next round, which
+    # starts afresh from the patched DEF in a new process (the router, once
+    # started, does not see blockages added later).
+    confirmed = check_rerouted(out_path, target, changed, work, str(round_index))
+    step(f"round {round_index}: design-rule check around the rerouted nets")
+    # A marker's held neighbour is released, so that the router sees both
+    # nets as its own, when its wire lies wholly at or below the top layer
+    # (the layers above keep every shape); otherwise, or between two
+    # rerouted nets, the marker's spot becomes a routing blockage.
+    if confirmed and round_index < CHECK_ROUNDS and not violations and not unrouted:
+        top_number = target.getTech().findLayer(top).getNumber()
+        release, blocks = set(), []
+        for kind, layer, marker_nets, box in sorted(confirmed, key=str):
+            neighbours = [name for name in marker_nets - changed_set if target.findNet(name) is not None]
+            low = [name for name in neighbours if target.findNet(name).getWire() is not None
+                   and all(shape[0].getNumber() <= top_number
+                           for shape in wire_boxes(target.findNet(name).getWire()))]
+            if neighbours and len(low) == len(neighbours):
+                release |= set(low)
+            else:
+                blocks.append(f"{layer} {box[0] - BLOCK_GROW} {box[1] - BLOCK_GROW} "
+                              f"{box[2] + BLOCK_GROW} {box[3] + BLOCK_GROW}")
+        with open(released_path, "a") as handle:
+            handle.writelines(f"{name}\n" for name in sorted(release))
+        with open(blockages_path, "a") as handle:
+            handle.writelines(f"{line}\n" for line in blocks)
+        log(f"round {round_index}: {len(confirmed)} markers: neighbours released {' '.join(sorted(release))}; "
+            f"{len(blocks)} blockages; round {round_index + 1} follows")
+        sys.stdout.flush()
+        sys.stderr.flush()
+        os.environ["DMAP_ECO_ROUND"] = str(round_index + 1)
+        executable = os.environ.get("OPENROAD_EXE") or shutil.which("openroad")
+        os.execv(executable, [executable, "-python", "-no_splash", "-exit", os.path.abspath(__file__),
+                              in_path, nets_path, out_path, work])
+
+    blocked = len([line for line in open(blockages_path) if line.strip()])
     with open(os.path.join(work, "eco_route.txt"), "w") as report:
         report.write("# written by flow/eco_route.py\n")
         report.write(f"nets_rerouted {len(changed)}\nnets_held {nets}\nheld_shapes {shapes}\n")
         report.write(f"vias_added {vias}\nrouting_violations {violations}\nunrouted {len(unrouted)}\n")
+        report.write(f"check_rounds {round_index}\nneighbours_released {len(released)}\nblockages {blocked}\n"
+                     f"markers_left {len(confirmed)}\n")
         report.write(f"top_layer {top}\n")
-        for name, seconds in steps:
-            report.write(f"step {seconds:.0f} s {name}\n")
-    log(f"{len(changed)} nets rerouted, {violations} routing violations, {len(unrouted)} unrouted")
-    if violations or unrouted:
-        raise SystemExit(f"[eco_route] FAIL {violations} routing violations, unrouted: {unrouted[:10]}")
+        report.write(open(steps_path).read())
+    log(f"{len(changed)} nets rerouted, {violations} routing violations, {len(unrouted)} unrouted, "
+        f"{len(confirmed)} design-rule markers on them after {round_index} rounds of blockages")
+    if violations or unrouted or confirmed:
+        raise SystemExit(f"[eco_route] FAIL {violations} routing violations, {len(confirmed)} design-rule "
+                         f"markers on rerouted nets after {round_index} rounds, unrouted: {unrouted[:10]}")
     return 0
 
 

@@ -80,7 +80,8 @@ spare-report:
 	  2>&1 | grep -v '^\[WARNING ORD-0039\]' | tee $(SPARE_REPORT)
 
 # A database with one cluster removed must fail the spare report, on the
-# gap and on the distance, by its own lines and not by a crash.
+# gap and on the distance, by its own lines and not by a crash; so must one
+# with a spare clock gate opened.
 spare-report-demo: flow-place
 	$(PYTHON_ODB) $(DMAP_ROOT)/scripts/spare_spoil.py $(FLOW_RESULTS)/3_place.odb \
 	  $(FLOW_WORK)/spare_spoiled.odb spare_040
@@ -89,6 +90,12 @@ spare-report-demo: flow-place
 	grep '^FAIL' $(FLOW_WORK)/spare_spoiled.txt
 	grep -q '^FAIL cluster spare_040 missing' $(FLOW_WORK)/spare_spoiled.txt
 	grep -q '^FAIL distance' $(FLOW_WORK)/spare_spoiled.txt
+	$(PYTHON_ODB) $(DMAP_ROOT)/scripts/spare_spoil.py $(FLOW_RESULTS)/3_place.odb \
+	  $(FLOW_WORK)/spare_spoiled.odb spare_gate_r3
+	! $(PYTHON_ODB) $(DMAP_ROOT)/scripts/spare_report.py $(FLOW_WORK)/spare_spoiled.odb \
+	  > $(FLOW_WORK)/spare_spoiled.txt 2>&1
+	grep '^FAIL' $(FLOW_WORK)/spare_spoiled.txt
+	grep -q '^FAIL spare_gate_r3: enable not from spare_gate_r3_en/QN' $(FLOW_WORK)/spare_spoiled.txt
 	rm -f $(FLOW_WORK)/spare_spoiled.odb $(FLOW_WORK)/spare_spoiled.txt
 
 flow-report: flow-place
@@ -133,7 +140,8 @@ flow-eco: flow-route
 # A repair that adds or resizes cells leaves 5_2_eco_nets.txt: those nets
 # are routed by flow/eco_route.py with every other wire held, and the
 # finish step fills and reports.
-$(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_RESULTS)/5_2_route.odb $(DMAP_ROOT)/flow/eco.tcl $(DMAP_ROOT)/flow/eco_route.py
+$(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_RESULTS)/5_2_route.odb $(DMAP_ROOT)/flow/eco.tcl $(DMAP_ROOT)/flow/eco_route.py \
+  $(DMAP_ROOT)/flow/eco_drc.tcl
 	@mkdir -p $(FLOW_LOGS)
 	rm -f $(FLOW_RESULTS)/5_2_eco_nets.txt
 	set -o pipefail; ( $(call flow_tcl,$(DMAP_ROOT)/flow/eco.tcl,DMAP_ECO_STEP=extract) && \

@@ -3,9 +3,14 @@
 # the control units hold the full mix and stand twice as dense, clusters
 # over the lanes a small mix. Every gate input is tied low by the
 # cluster's own tie cell and every output is left open; gates and ties are
-# dont_touch. Spare flops are scan flops clocked from the ungated clock
-# root and left free for the tree builder, and the tree stage puts them on
-# the scan chains (flow/scan_order.tcl).
+# dont_touch. Spare flops are scan flops on the scan chains, clocked from
+# the clock root through a clock gate for each row of the grid (one more for
+# the register clusters on cfg_clk). The gate's enable comes from a flop
+# whose data input is tied high: once the block is clocked, the gates stay
+# shut in function and the spare flops cost no clock power; the scan enable
+# opens them for shift. Gates and their flops are left free for the tree
+# builder, and the tree stage puts all spare flops on the scan chains
+# (flow/scan_order.tcl).
 #
 # The flow sources this hook inside a procedure, so the macro outlines that
 # the procedures below share are global.
@@ -126,7 +131,7 @@ for {set row 0} {$row < $rows} {incr row} {
     }
     set point [free_point [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $x0 $y0 $x1 $y1]
     if {$point ne {}} {
-      lappend points [list $kind {*}$point]
+      lappend points [list $kind {*}$point $row]
     }
   }
 }
@@ -136,7 +141,7 @@ for {set row [expr {[lindex $control_rows 0] + 1}]} {$row <= [lindex $control_ro
     set x [expr {round([$core xMin] + $column * $pitch_x)}]
     set y [expr {round([$core yMin] + $row * $pitch_y)}]
     if {![blocked $x $y]} {
-      lappend points [list control $x $y]
+      lappend points [list control $x $y $row]
     }
   }
 }
@@ -154,9 +159,13 @@ puts $listing "# written by flow/spares.tcl: cluster kind x_um y_um cells"
 set index 0
 set total 0
 set area 0
+# spare flops by clock gate: gate name -> flops; a gate's place and tie
+set gated [dict create]
+set gate_sites [dict create]
 foreach point $points {
-  lassign $point kind x y
+  lassign $point kind x y row
   set prefix [format "spare_%03d" $index]
+  set gate [expr {$kind eq "register" ? "spare_gate_cfg" : "spare_gate_r$row"}]
   set tie [odb::dbInst_create $block [$db findMaster $tie_cell$flavour] ${prefix}_tie]
   set low [odb::dbNet_create $block ${prefix}_lo]
   [$tie findITerm L] connect $low
@@ -173,7 +182,7 @@ foreach point $points {
           continue
         }
         switch -- [[$iterm getMTerm] getName] {
-          CLK { $iterm connect [dict get $clock_nets $kind] }
+          CLK { dict lappend gated $gate $iterm }
           SE { $iterm connect $scan_enable }
           default { $iterm connect $low }
         }
@@ -187,10 +196,55 @@ foreach point $points {
     lappend ::spare_cells $inst
     set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
   }
+  # the gate stands at its row's cluster nearest the core's middle column
+  set distance [expr {abs($x - ([$core xMin] + [$core xMax]) / 2)}]
+  if {![dict exists $gate_sites $gate] || $distance < [lindex [dict get $gate_sites $gate] 0]} {
+    dict set gate_sites $gate [list $distance $x $y $low [dict get $clock_nets $kind]]
+  }
   puts $listing [format "%s %s %.3f %.3f %d" $prefix $kind [expr {double($x) / $dbu}] \
     [expr {double($y) / $dbu}] [llength $cells]]
   incr total [llength $cells]
   incr index
+}
+
+# A clock gate for each row: CLK on the clock root, scan enable on SE, and
+# on ENA the output of its enable flop, a scan flop whose data input is tied
+# high, so that its QN is low from the first clock edge on. The timer sees a
+# live enable and times the gated flops in every mode; a metal fix that puts
+# a spare flop to use moves ENA onto the gate's tie-high net.
+set gate_master [$db findMaster ICGx1_ASAP7_75t_R]
+set hi_master [$db findMaster TIEHIx1$flavour]
+set flop_master [$db findMaster SDFHx1$flavour]
+foreach gate [lsort [dict keys $gated]] {
+  lassign [dict get $gate_sites $gate] distance x y low root
+  set icg [odb::dbInst_create $block $gate_master $gate]
+  set hi [odb::dbInst_create $block $hi_master ${gate}_hi]
+  set enable [odb::dbInst_create $block $flop_master ${gate}_en]
+  set hi_net [odb::dbNet_create $block ${gate}_hi]
+  set enable_net [odb::dbNet_create $block ${gate}_en]
+  set gclk [odb::dbNet_create $block ${gate}_gclk]
+  [$hi findITerm H] connect $hi_net
+  [$enable findITerm CLK] connect $root
+  [$enable findITerm D] connect $hi_net
+  [$enable findITerm SE] connect $scan_enable
+  [$enable findITerm SI] connect $low
+  [$enable findITerm QN] connect $enable_net
+  [$icg findITerm CLK] connect $root
+  [$icg findITerm ENA] connect $enable_net
+  [$icg findITerm SE] connect $scan_enable
+  [$icg findITerm GCLK] connect $gclk
+  foreach iterm [dict get $gated $gate] {
+    $iterm connect $gclk
+  }
+  foreach inst [list $hi $enable $icg] {
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+    lappend ::spare_cells $inst
+    set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+  }
+  puts $listing [format "%s gate %.3f %.3f %d" $gate [expr {double($x) / $dbu}] \
+    [expr {double($y) / $dbu}] [llength [dict get $gated $gate]]]
+  incr total 3
 }
 close $listing
 
@@ -203,9 +257,10 @@ foreach inst $::spare_cells {
       utl::error FLW 947 "spares: [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
     }
   }
-  if {![[$inst getMaster] isSequential]} {
+  # flops and clock gates stay free for the tree builder
+  if {![[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
     $inst setDoNotTouch 1
   }
 }
-utl::info FLW 946 [format "spares: %d clusters, %d cells, %.1f um2" $index $total \
-  [expr {double($area) / $dbu / $dbu}]]
+utl::info FLW 946 [format "spares: %d clusters, %d clock gates, %d cells, %.1f um2" $index \
+  [dict size $gated] $total [expr {double($area) / $dbu / $dbu}]]

@@ -10,9 +10,12 @@ when a cluster lacks a cell of its kind's mix, a supply pin is on no net,
 a gate or tie has lost
 dont_touch, an unused spare's input is not on its cluster's tie net or its
 output drives anything but a scan chain, a spare flop is not clocked from
-a clock port, or a standard cell lies farther than the limit from every
+a clock port through one of the spare clock gates, a spare clock gate is
+not shut by its enable flop (data input on its tie-high cell, QN on the
+gate's enable), or a standard cell lies farther than the limit from every
 cluster. With --used, a spare whose inputs were moved onto signal nets
-(by a metal ECO) is listed as used and not failed.
+(by a metal ECO), or a gate whose enable was moved onto its tie-high net,
+is listed as used and not failed.
 """
 
 import argparse
@@ -32,7 +35,27 @@ CELLS = {"inv": "INVx2", "buf": "BUFx2", "bufp": "BUFx4f", "nand2": "NAND2x1", "
          "aoi21": "AOI21x1", "oai21": "OAI21x1", "aoi22": "AOI22x1", "oai22": "OAI22x1",
          "xor2": "XOR2x1", "xnor2": "XNOR2x1", "hb4": "HB4xp67", "flop": "SDFHx1", "tie": "TIELOx1"}
 NAME = re.compile(r"^spare_(\d{3})_([a-z0-9]+?)(?:_(\d+))?$")
+GATE = re.compile(r"^spare_gate_(r\d+|cfg)(?:_(en|hi))?$")
 PHYSICAL = ("TAPCELL", "FILLER", "FILLERx", "DECAP")
+
+
+def clock_gate(net):
+    """The clock gate that drives a clock net, through buffers and inverters."""
+    for _ in range(40):
+        driver = None
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                driver = iterm.getInst()
+        if driver is None:
+            return None
+        master = driver.getMaster().getName()
+        if master.startswith("ICG"):
+            return driver
+        iterm = driver.findITerm("A")
+        if iterm is None or iterm.getNet() is None:
+            return None
+        net = iterm.getNet()
+    return None
 
 
 def clock_port(net):
@@ -50,6 +73,25 @@ def clock_port(net):
         master = driver.getMaster().getName()
         pin = "CLK" if master.startswith("ICG") else "A"
         iterm = driver.findITerm(pin)
+        if iterm is None or iterm.getNet() is None:
+            return None
+        net = iterm.getNet()
+    return None
+
+
+def clock_port_like(net):
+    """The input port behind a net, through buffers (the scan enable's tree)."""
+    for _ in range(40):
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm.getName()
+        driver = None
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                driver = iterm.getInst()
+        if driver is None or not driver.getMaster().getName().startswith(("BUF", "HB")):
+            return None
+        iterm = driver.findITerm("A")
         if iterm is None or iterm.getNet() is None:
             return None
         net = iterm.getNet()
@@ -86,9 +128,14 @@ def main():
     failures = []
 
     clusters = collections.defaultdict(list)
+    gates = collections.defaultdict(dict)
     others = []
     for inst in block.getInsts():
         name = inst.getName()
+        match = GATE.match(name)
+        if match:
+            gates[match.group(1)][match.group(2) or "gate"] = inst
+            continue
         match = NAME.match(name)
         if match:
             clusters[int(match.group(1))].append((match.group(2), inst))
@@ -107,6 +154,7 @@ def main():
         failures.append(f"cluster spare_{missing:03d} missing (numbering has a gap)")
 
     mix = collections.Counter()
+    gated = collections.Counter()
     area = 0.0
     kinds = collections.Counter()
     centres = []
@@ -147,9 +195,16 @@ def main():
             driven = [iterm for iterm in inst.getITerms()
                       if iterm.isOutputSignal() and iterm.getNet() is not None]
             if function == "flop":
-                port = clock_port(inst.findITerm("CLK").getNet()) if inst.findITerm("CLK").getNet() else None
+                clock_net = inst.findITerm("CLK").getNet()
+                port = clock_port(clock_net) if clock_net else None
                 if port not in ("core_clk", "cfg_clk"):
                     failures.append(f"{inst.getName()}: clock not from a clock port ({port})")
+                gate = clock_gate(clock_net) if clock_net else None
+                if gate is None or not GATE.match(gate.getName()):
+                    failures.append(f"{inst.getName()}: clock not through a spare clock gate "
+                                    f"({gate.getName() if gate else None})")
+                else:
+                    gated[gate.getName()] += 1
                 # the scan output feeds the chain: through buffers and delay
                 # cells to the next scan input or a scan_out port
                 functional = [load for iterm in driven for load in chain_loads(iterm.getNet())
@@ -164,6 +219,49 @@ def main():
                                     f"or drives a signal")
         centres.append((index, sum(xs) / len(xs), sum(ys) / len(ys)))
 
+    # clock gates of the spare flops: each shut by its enable flop
+    cells = {"gate": "ICGx1", "en": "SDFHx1", "hi": "TIEHIx1"}
+    for row, parts in sorted(gates.items()):
+        name = f"spare_gate_{row}"
+        if set(parts) != set(cells):
+            failures.append(f"{name}: has {sorted(parts)}, not a gate, its enable flop and its tie")
+            continue
+        for part, inst in parts.items():
+            master = inst.getMaster()
+            mix[master.getName()] += 1
+            area += master.getWidth() * master.getHeight() / dbu / dbu
+            if not master.getName().startswith(cells[part] + "_ASAP7_75t_"):
+                failures.append(f"{inst.getName()} is a {master.getName()}, not a {cells[part]}")
+            if not inst.isPlaced():
+                failures.append(f"{inst.getName()} is not placed")
+            for iterm in inst.getITerms():
+                if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None:
+                    failures.append(f"{inst.getName()}/{iterm.getMTerm().getName()} is on no supply net")
+        gate, enable, tie = parts["gate"], parts["en"], parts["hi"]
+        if not tie.isDoNotTouch():
+            failures.append(f"{tie.getName()} has lost dont_touch")
+        hi_net = tie.findITerm("H").getNet()
+        for inst in (gate, enable):
+            net = inst.findITerm("CLK").getNet()
+            port = clock_port(net) if net else None
+            if port not in ("core_clk", "cfg_clk"):
+                failures.append(f"{inst.getName()}: clock not from a clock port ({port})")
+        if enable.findITerm("D").getNet() is None or enable.findITerm("D").getNet() != hi_net:
+            failures.append(f"{enable.getName()}: data input not on {tie.getName()}")
+        ena = gate.findITerm("ENA").getNet()
+        if ena is not None and ena == hi_net and args.used:
+            used.append(gate.getName())
+        elif ena is None or ena != enable.findITerm("QN").getNet():
+            failures.append(f"{gate.getName()}: enable not from {enable.getName()}/QN, so the gate is "
+                            f"not shut in function")
+        scan_enable = gate.findITerm("SE").getNet()
+        if scan_enable is None or clock_port_like(scan_enable) != "scan_en":
+            failures.append(f"{gate.getName()}: scan enable not on scan_en")
+        if gated[gate.getName()] == 0:
+            failures.append(f"{gate.getName()} clocks no spare flop")
+    if not gates:
+        failures.append("no spare clock gates (no instance named spare_gate_*)")
+
     # largest distance from a standard cell to the nearest cluster centre
     worst = (0.0, None, None)
     for x, y in others:
@@ -176,6 +274,8 @@ def main():
           f"{total} cells, {area:.1f} um2; {len(others)} other standard cells")
     for master, count in sorted(mix.items()):
         print(f"  {master:24s} {count:5d}")
+    print(f"spare clock gates: {len(gates)}, spare flops behind them: "
+          + ", ".join(f"{name} {count}" for name, count in sorted(gated.items())))
     print(f"largest distance from a standard cell to a cluster centre: {worst[0]:.1f} um "
           f"(cell at {worst[1][0]:.1f}, {worst[1][1]:.1f}; cluster spare_{worst[2]:03d}); limit {args.limit:.1f}")
     if used:
