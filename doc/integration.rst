@@ -333,9 +333,15 @@ NOR2, an AOI21, an XOR2, a delay cell and one flop. All are LVT.
 - Every gate input and each flop's data input is on the cluster's tie net;
   gate outputs are open. Gates and ties are dont_touch in the database.
 - Spare flops are clocked from the clock tree (``core_clk``; ``cfg_clk`` in
-  the four clusters at the AXI4-Lite pins) and sit on the scan chains, so
-  the chain lengths in the scan test count them. Their outputs do not
-  toggle in function, so they cost only clock power at idle.
+  the four clusters at the AXI4-Lite pins) through a clock gate for each
+  grid row (``spare_gate_r0`` to ``spare_gate_r7``, ``spare_gate_cfg``),
+  and sit on the scan chains with the gates' enable flops
+  (``spare_gate_*_en``), so the chain lengths in the scan test count them.
+  Each gate's enable comes from its enable flop, whose data input is tied
+  high (``spare_gate_*_hi``): the gate is shut from the first clock edge
+  in function and opened by ``scan_en`` for shift, so the spare flops cost
+  no clock power in function. A fix that uses a spare flop moves its row
+  gate's ``ENA`` onto the gate's tie-high net, a metal-only change.
 - A fix: write a description ``eco/NAME.eco`` (each connection made or
   broken, each spare used with its reason), run ``make eco-metal
   ECO_NAME=NAME`` on the signed-off build and then ``make eco-signoff``
@@ -343,9 +349,10 @@ NOR2, an AOI21, an XOR2, a delay cell and one flop. All are LVT.
   layers, pins and outline are unchanged). The stage routes only the nets
   whose pins changed and holds every other wire; ``make eco-compare``
   lists the masks that changed. Release 1.2.1 is such a fix (README,
-  "Release 1.2 and 1.2.1"). Neither release 1.2 nor 1.2.1 is signed off:
-  the routing of the changed nets leaves corner-spacing misses against
-  their neighbours, and release 1.2's idle power is over its limit.
+  "Release 1.2 and 1.2.1"). The routing of the changed nets is checked
+  with the router's own design-rule check on the whole database, and a
+  held neighbour that spoils a rerouted net's spacing is routed again with
+  it when its wire lies at or below the ECO's top layer (M4).
 - Used spares stay dont_touch; ``make spare-report SPARE_FLAGS=--used``
   lists them, and they are no longer spare for a later fix.
 
