@@ -17,8 +17,9 @@ wiring in OUT.odb is IN.odb's, untouched.
 The router keeps no corner-to-corner spacing between its new wires and the
 held special wiring (runs "Release 1.2 and 1.2.1"). So the router's own
 check (flow/eco_drc.tcl) runs on OUT.odb, where all nets are regular wires,
-around the rerouted nets. A marker between a rerouted net and a held net
-whose wire lies wholly at or below the top layer releases that neighbour:
+around the rerouted nets. A marker between a rerouted net and a small held
+signal net (RELEASE_PINS pins at most) whose wire lies wholly at or below
+the top layer releases that neighbour:
 it loses its wire and is routed with the changed nets, so that the router
 keeps its spacing to it. Any other marker becomes a routing blockage. The
 routing then starts again from the patched DEF in a new process (a started
@@ -52,6 +53,9 @@ CHECK_ROUNDS = 4
 CHECK_STEPS = (1.871, 2.43)
 CHECK_MARGIN = 1000  # database units around each rerouted net's wire
 BLOCK_GROW = 5  # database units around a marker for its routing blockage
+# a held neighbour is released only if it is this small (pins), so that a
+# long or wide net is not pulled into the routing with its own neighbours
+RELEASE_PINS = 6
 MARKER = re.compile(r"violation type: (.*?)\n\s*srcs: (.*?)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - "
                     r"\(([-\d.]+), ([-\d.]+)\) on Layer (\S+)")
 
@@ -201,8 +205,9 @@ def read_markers(path, dbu):
     text = open(path).read()
     markers = set()
     for kind, sources, x0, y0, x1, y1, layer in MARKER.findall(text):
-        nets = frozenset(source[4:].replace("\\", "") for source in sources.split()
-                         if source.startswith("net:"))
+        # names as the database has them (a bit of a flattened bus keeps
+        # its escaped brackets)
+        nets = frozenset(source[4:] for source in sources.split() if source.startswith("net:"))
         markers.add((kind, layer, nets, tuple(round(float(v) * dbu) for v in (x0, y0, x1, y1))))
     parsed = len(MARKER.findall(text))
     if parsed != text.count("violation type:"):
@@ -348,15 +353,19 @@ def main(in_path, nets_path, out_path, work):
     confirmed = check_rerouted(out_path, target, changed, work, str(round_index))
     step(f"round {round_index}: design-rule check around the rerouted nets")
     # A marker's held neighbour is released, so that the router sees both
-    # nets as its own, when its wire lies wholly at or below the top layer
-    # (the layers above keep every shape); otherwise, or between two
-    # rerouted nets, the marker's spot becomes a routing blockage.
+    # nets as its own, when it is a small signal net (RELEASE_PINS) whose
+    # wire lies wholly at or below the top layer (the layers above keep
+    # every shape); otherwise, or between two rerouted nets, the marker's
+    # spot becomes a routing blockage.
     if confirmed and round_index < CHECK_ROUNDS and not violations and not unrouted:
         top_number = target.getTech().findLayer(top).getNumber()
         release, blocks = set(), []
         for kind, layer, marker_nets, box in sorted(confirmed, key=str):
             neighbours = [name for name in marker_nets - changed_set if target.findNet(name) is not None]
             low = [name for name in neighbours if target.findNet(name).getWire() is not None
+                   and target.findNet(name).getSigType() not in ("CLOCK", "POWER", "GROUND")
+                   and len(target.findNet(name).getITerms()) + len(target.findNet(name).getBTerms())
+                   <= RELEASE_PINS
                    and all(shape[0].getNumber() <= top_number
                            for shape in wire_boxes(target.findNet(name).getWire()))]
             if neighbours and len(low) == len(neighbours):
