@@ -338,10 +338,10 @@ NOR2, an AOI21, an XOR2, a delay cell and one flop. All are LVT.
   and sit on the scan chains with the gates' enable flops
   (``spare_gate_*_en``), so the chain lengths in the scan test count them.
   Each gate's enable comes from its enable flop, whose data input is tied
-  high (``spare_gate_*_hi``): the gate is shut from the first clock edge
+  high by the tie cell ``spare_gate_*_hi`` (net ``spare_gate_*_high``): the gate is shut from the first clock edge
   in function and opened by ``scan_en`` for shift, so the spare flops cost
   no clock power in function. A fix that uses a spare flop moves its row
-  gate's ``ENA`` onto the gate's tie-high net, a metal-only change.
+  gate's ``ENA`` onto the net ``spare_gate_rN_high``, a metal-only change.
 - A fix: write a description ``eco/NAME.eco`` (each connection made or
   broken, each spare used with its reason), run ``make eco-metal
   ECO_NAME=NAME`` on the signed-off build and then ``make eco-signoff``

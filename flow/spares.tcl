@@ -220,8 +220,10 @@ foreach gate [lsort [dict keys $gated]] {
   set icg [odb::dbInst_create $block $gate_master $gate]
   set hi [odb::dbInst_create $block $hi_master ${gate}_hi]
   set enable [odb::dbInst_create $block $flop_master ${gate}_en]
-  set hi_net [odb::dbNet_create $block ${gate}_hi]
-  set enable_net [odb::dbNet_create $block ${gate}_en]
+  # net names differ from every instance name: a netlist cannot hold a
+  # wire and a cell of one name
+  set hi_net [odb::dbNet_create $block ${gate}_high]
+  set enable_net [odb::dbNet_create $block ${gate}_enable]
   set gclk [odb::dbNet_create $block ${gate}_gclk]
   [$hi findITerm H] connect $hi_net
   [$enable findITerm CLK] connect $root

@@ -16,14 +16,14 @@ def main(database_path, out_path, cluster):
     odb.read_db(database, database_path)
     block = database.getChip().getBlock()
     if cluster.startswith("spare_gate_"):
-        gate, high = block.findInst(cluster), block.findNet(cluster + "_hi")
+        gate, high = block.findInst(cluster), block.findNet(cluster + "_high")
         if gate is None or high is None:
-            print(f"no gate {cluster} or net {cluster}_hi")
+            print(f"no gate {cluster} or net {cluster}_high")
             return 1
         gate.findITerm("ENA").disconnect()
         gate.findITerm("ENA").connect(high)
         odb.write_db(database, out_path)
-        print(f"{cluster}: enable moved onto {cluster}_hi")
+        print(f"{cluster}: enable moved onto {cluster}_high")
         return 0
     removed = [inst for inst in block.getInsts() if inst.getName().startswith(cluster + "_")]
     if not removed:
