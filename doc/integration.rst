@@ -338,9 +338,10 @@ NOR2, an AOI21, an XOR2, a delay cell and one flop. All are LVT.
   and sit on the scan chains with the gates' enable flops
   (``spare_gate_*_en``), so the chain lengths in the scan test count them.
   Each gate's enable comes from its enable flop, whose data input is tied
-  high by the tie cell ``spare_gate_*_hi`` (net ``spare_gate_*_high``): the gate is shut from the first clock edge
-  in function and opened by ``scan_en`` for shift, so the spare flops cost
-  no clock power in function. A fix that uses a spare flop moves its row
+  high by the tie cell ``spare_gate_*_hi`` (net ``spare_gate_*_high``):
+  the gate is shut from the first clock edge in function and opened by
+  ``scan_en`` for shift, so the spare flops cost no clock power in
+  function. A fix that uses a spare flop moves its row
   gate's ``ENA`` onto the net ``spare_gate_rN_high``, a metal-only change.
 - A fix: write a description ``eco/NAME.eco`` (each connection made or
   broken, each spare used with its reason), run ``make eco-metal

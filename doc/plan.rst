@@ -756,7 +756,10 @@ with the rest: full scan stays full (every flop but the reset
 synchronizers on a chain), and a spare flop that a later fix puts to use
 is scanned without restitching. A fix that uses a spare flop moves its
 row's gate enable from the enable flop onto the gate's tie-high net
-(``spare_gate_rN_high``; the tie cell is ``spare_gate_rN_hi``), a metal-only change that opens the row's gate.
+(``spare_gate_rN_high``; the tie cell is ``spare_gate_rN_hi``), a
+metal-only change that opens the row's gate. Nets and cells have names of
+their own (``*_high``, ``*_enable`` against ``*_hi``, ``*_en``), since a
+netlist cannot hold a wire and a cell of one name.
 
 Check. ``make spare-report`` (on the placed database in continuous
 integration, on the final one in ``make signoff``) prints the count, the
