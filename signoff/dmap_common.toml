@@ -30,6 +30,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
 
+[[inserted]]
+hold = { "spare_gate_*/ENA" = 1 }
+stage = "layout"
+reason = "spare clock gates (specification, Spare cells), created after global placement, are shut in function by their enable flops, so the spare flops behind them hold a value that no start state fixes and the comparison cannot decide them; held open, each spare flop takes its tied data input. Spare flops reach no output in function either way"
+
 # register addresses count in words, and no register has a writable bit in
 # these positions of the write data
 [[allow]]
