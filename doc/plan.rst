@@ -757,7 +757,15 @@ synchronizers on a chain), and a spare flop that a later fix puts to use
 is scanned without restitching. A fix that uses a spare flop moves its
 row's gate enable from the enable flop onto the gate's tie-high net
 (``spare_gate_rN_high``; the tie cell is ``spare_gate_rN_hi``), a
-metal-only change that opens the row's gate. Nets and cells have names of
+metal-only change that opens the row's gate. Behind a shut gate a spare
+flop holds a value that no start state fixes, so sign-off's equivalence
+check compares with the gates held open (``[[inserted]]`` in
+``signoff/dmap_common.toml``), where each spare flop takes its tied data
+input; spare flops reach no output in function either way. The gated
+branches are sparse (leaves of 3 to 15 spare flops spanning up to
+123 um), and one spare flop's clock-pin slew was 71.2 ps at TT against
+60 in the trial of run "Release 1.2 and 1.2.1, second attempt": open.
+Nets and cells have names of
 their own (``*_high``, ``*_enable`` against ``*_hi``, ``*_en``), since a
 netlist cannot hold a wire and a cell of one name.
 

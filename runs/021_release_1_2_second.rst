@@ -91,3 +91,111 @@ Tests on release 1.2.1's patched database of run "Release 1.2 and 1.2.1"
   rerouted (9 changed, 6 released), 0 routing violations, 0 markers;
   about 12 min in all (each detailed route 123 to 150 s, mostly pin
   access of the whole block; each check about 1 min).
+
+The release run at commit 9ea7446
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 9ea7446
+(8 threads, empty build folder), started 18:03: synthesis to the tree
+stage as in the trial above (setup -8.1 ps, hold +5.2 ps after the tree;
+global route +7.3 / +5.2 ps), detailed route 19:50 (0 violations).
+
+The ECO stage then needed its second repair (1 hold buffer, 27 Vt
+changes, 3 nets). The routing's check found one marker (the enable net
+``spare_gate_r4_en`` against ``u_stats/net8011``), released that
+neighbour, a repair net of 58 pins, and its new wire met 17 markers with
+nets of its own; with four more neighbours released and 8 blockages, the
+third routing ended with 13 violations that the router could not clear,
+and the run was stopped. Two faults of the release procedure showed:
+
+- a 58-pin net is no neighbour to release: now only small signal nets
+  (at most 6 pins) are released, other markers become blockages;
+- the marker reader dropped the escapes of bus bits
+  (``build_factor\[150\]``), so such neighbours were not found in the
+  database and became blockages; the names are now kept as the database
+  spells them (commit a97a74a).
+
+From the ECO stage on, the same build ran again with a97a74a: the check
+found the one marker, made it a blockage, and the second routing left
+none (3 nets, 1 round, 474 s for the stage). Sign-off then stopped on a
+fault of the spare gates themselves: each gate's tie-high net and enable
+net had the names of the tie cell and the enable flop (``spare_gate_r4_hi``,
+``spare_gate_r4_en``). Sign-off's Yosys reads stop on a wire and a cell of
+one name (equiv, rtl, structure, crossings, power, ir: error), and the
+parasitics of those 18 nets went unread (parasitics failed; the hold
+check then read -9.0 ps at FF on ``spare_gate_r4_en`` to
+``u_stats/layer_seen[9]``). The nets are now ``spare_gate_*_high`` and
+``spare_gate_*_enable`` (commit e47698f). A clean run of e47698f was
+started at 20:30 and stopped: it could not have ended in time for this
+record.
+
+Trial sign-off of the spare gates
+---------------------------------
+
+To judge the rest, the 18 nets of that run's final database were renamed
+by a script (the names e47698f gives them), and sign-off ran on it
+(``make signoff-run`` without ``--record``, ``make power-reports`` and the
+project's scripts; not a release, and no record is committed):
+
+- SIGNOFF FAIL: 26 checks passed; routing (the ECO stage's rerouted nets
+  included) and DRC passed; equiv ERROR: 8 of 8,785 registers undecided,
+  all spare flops (``spare_005_flop_1``, ``spare_010_flop_0`` and six
+  more): behind a shut gate a spare flop holds a value that no start state
+  fixes; clocks FAIL: clock-pin slew 71.2 ps at TT on
+  ``spare_069_flop_0/CLK`` (limit 60).
+- setup +21.4 ps SS, +127.4 TT, +175.9 FF; hold +6.0 ps FF, +10.4 TT,
+  +8.3 SS (func and shift alike); 92,579 placed cells, 12,448 um2 of
+  standard cells, utilization 57.0% (sign-off) / 56.6% (``make
+  final-figures``), SLVT 28.8%; static drop 1.22%.
+- power: full load 74.42 mW, standard cells 31.91 mW; idle 14.84%, quarter
+  load 32.57% of full load (4.735 and 10.395 mW): the gates took idle
+  from 15.49% to 14.84%, 0.65 points, against the 0.95 that the spare
+  flops and their branches had cost.
+- ``make netsim-scan``: 16 of 16 chains, 8,902 scan flops (spare and
+  enable flops among them); ``make netsim-xcheck``: 11 of 11.
+
+Fixes for both misses, in main after this run:
+
+- equiv: ``[[inserted]]`` holds ``spare_gate_*/ENA`` at 1 with the reason
+  (held open, a spare flop takes its tied data input, as in release 1.2's
+  first design; spare flops reach no output in function either way).
+  ``signoff run --only equiv`` on the trial base with that setting: 6 of
+  6 items passed.
+- clock slew: not fixed. The gated spare branches are sparse: row 6's
+  gate drives 29 spare flops over the core's width, and the tree builder
+  gave the gated branches 21 leaf nets of 3 to 15 spare flops each,
+  spanning up to 123 um (Manhattan, final database of the trial). The tree stage's
+  split of slow leaves (4 sinks or more) took the half farthest from the
+  driver, which lay on both sides of it (``clkbuf_split_0`` drove four
+  spare flops from x = 21 to 134 um). A split at the median along the
+  sinks' wider spread was tried on the trial's tree stage (working tree,
+  6 threads): the estimated worst clock slew at a spare flop stayed at
+  84.7 ps (slow corner, ``spare_074_flop_0``, a leaf of fewer than four
+  sinks that no split touches), so the change was left out. Ways that no
+  run has tried: a clock gate for a few clusters rather than a row, so
+  that its leaves are dense; or the spare flops ungated and only in the
+  control and register clusters (70 flops; from the first attempt's
+  per-instance idle power, 14.86% estimated).
+
+Metal-only ECO trial on the trial base
+--------------------------------------
+
+``eco/trial_1_2_hold.eco`` puts a spare delay cell (``spare_019_hb4_0``,
+3.1 um away) on the trial base's worst hold path at FF (+6.0 ps,
+``u_lane_0/g_bit[0].s6_byte[1]`` to ``u_lane_0/g_bit[0].out_byte[1]``).
+``make eco-metal ECO_NAME=trial_1_2_hold`` on that build: edits 12 s,
+route 70 s (3 nets, no marker in the first check), fill 11 s (no fill
+change), final report and GDS 235 s; ``make eco-compare``: cells added,
+removed, moved, resized 0, nets rerouted 3, masks M1 to M4 and V1 to V3.
+``make eco-signoff`` (``signoff/dmap_eco.toml``, started before the
+``[[inserted]]`` setting for equiv, no ``--record``): SIGNOFF FAIL, 26
+passed; ``[frozen]`` 18 of 18 (nets_rerouted 3), routing, DRC, LVS,
+slack, IR passed; equiv error and clocks failed as on the base; record
+error (no row for ``dmap_eco``, as a run without ``--record`` leaves it).
+Hold at FF +6.0 -> +6.2 ps, setup at SS +21.4 ps unchanged. The routing
+of changed nets, with its check, passed sign-off's routing and DRC
+checks on this change.
+
+Not done in this record: the clean release run of main, release 1.2.1's
+proving change (on this trial base both of its aims were already met:
+setup +21.4 ps at SS, hold +6.0 ps at FF), ``--release``, the views.

@@ -274,3 +274,39 @@ standard-cell area that the flow reports.
      - 0
      - 12,438
      - Release 1.2 and 1.2.1
+   * - release-12m
+     - 9ea7446, a97a74a
+     - 12
+     - GDS at 9ea7446; the ECO stage's routing stopped (13 violations after releasing a 58-pin neighbour); ECO stage onward again at a97a74a, sign-off stopped on nets named as cells (spare_gate_*_hi, *_en)
+     - 91,298
+     - +14.7
+     - 0
+     - 0
+     - 0
+     - 0
+     - 12,448
+     - Release 1.2 and 1.2.1, second attempt
+   * - trial-12m
+     - (database of release-12m, 18 nets renamed)
+     - 12
+     - trial sign-off, SIGNOFF FAIL (equiv error: 8 spare flops undecided; clocks: 71.2 ps slew at a spare flop); idle 14.84%
+     - 91,298
+     - +21.4
+     - 0
+     - 0
+     - 0
+     - 0
+     - 12,448
+     - Release 1.2 and 1.2.1, second attempt
+   * - ecotrial-12m
+     - (trial-12m base), eco/trial_1_2_hold.eco
+     - 12
+     - metal-only ECO trial, frozen 18 of 18, routing, DRC and LVS pass; equiv and clocks as the base
+     - 91,298
+     - +21.4
+     - 0
+     - 0
+     - 0
+     - 0
+     - 12,448
+     - Release 1.2 and 1.2.1, second attempt

@@ -19,12 +19,14 @@ Release 1.0 (commit dfcbbe7, tag `release-1.0`) and release 1.1 (tag
 `release-1.1`) stay buildable at their tags.
 
 Releases 1.2 (spare cells in the base layers) and 1.2.1 (a metal-only ECO
-on it) are built but not signed off: see "Release 1.2 and 1.2.1" and the
-open items. Main builds release 1.2's flow: `make signoff` gives the base
-(run "Release 1.2 and 1.2.1", commit 8f780fe: SIGNOFF FAIL on routing, and
-the idle power report fails), then `make eco-metal ECO_NAME=release_1_2_1`
-and `make eco-signoff` give 1.2.1 (commit b83dde9: SIGNOFF FAIL on routing
-and DRC). No tag marks them.
+on it) are not signed off, and no tag marks them: see "Release 1.2 and
+1.2.1" and the open items. Main builds release 1.2's second design
+(spare flops behind clock gates, the routing of changed nets checked with
+the router's own DRC): `make signoff` gives the base, then `make eco-metal
+ECO_NAME=NAME` and `make eco-signoff` a metal-only ECO on it. No clean
+run of main's last flow change has been made; the latest figures come
+from a trial sign-off of the database of commit 9ea7446's run (run
+"Release 1.2 and 1.2.1, second attempt").
 
 ## Targets and results
 
@@ -91,7 +93,7 @@ statistics unit and record writer (teal) east of the macros, the tables
 | `make views-check`, `make views-check-demo` | the views read back by OpenSTA, a pin parser and KLayout; the demonstration on spoiled views |
 | `make power-reports` | the three 20,000-cycle power runs, a report for each and the ratio table in `build/views/power` |
 | `make slew-compare` | worst load slew of every net of 8 loads or more, routed against the placement estimate, by fanout (`SLEW_DB`, `SLEW_SPEF`) |
-| `make spare-report` | spare cells of the final database (`SPARE_DB`): count, mix, area, ties, dont_touch and the largest distance from a standard cell to a cluster; `make spare-report-demo` must see it fail with one cluster removed |
+| `make spare-report` | spare cells of the final database (`SPARE_DB`): count, mix, area, ties, dont_touch and the largest distance from a standard cell to a cluster; `make spare-report-demo` must see it fail with one cluster removed and with one spare clock gate opened |
 | `make eco-paths` | worst setup (SS) and hold (FF) paths of the signed-off database on sign-off's parasitics, with the unused spares near their cells |
 | `make eco-metal ECO_NAME=NAME` | metal-only ECO from `eco/NAME.eco` on the signed-off database: edits, routing of the changed nets alone, fill, final report and GDS of flow variant `eco`, comparison with the base (`make eco-compare`) and the spare report |
 | `make eco-signoff` | `signoff run signoff/dmap_eco.toml`: the ECO's sign-off, with `[frozen]` against the base's final database |
@@ -117,18 +119,31 @@ Open items of a sign-off run stand in `tb/pending`, the project's only
 list (it replaced `signoff/pending`); it is empty, since release 1.1 has
 nothing open at sign-off. These misses and weaknesses stay listed:
 
-- Releases 1.2 and 1.2.1 are not signed off. (1) The routing of changed
-  nets alone (`flow/eco_route.py`, which both the ECO stage's second
-  repair and the metal-only ECO use) holds every other net as fixed
-  special wiring, and the router does not check corner-to-corner spacing
-  between its new wires and fixed shapes: release 1.2's base has two M3
-  corner-spacing misses on a net that its ECO stage rerouted, release
-  1.2.1 five more (three of them also in the kit's DRC deck, M2.S.6 and
-  M3.S.6). A second pass that keeps the neighbours as regular nets did
-  not finish (run "Release 1.2 and 1.2.1"). (2) Idle power of release 1.2
-  is 15.49% of full load against 15%: the clocked spare flops, their share
-  of the tree and more scan-shift hold cells (70 against 5) outweighed the
-  0.70 points of margin.
+- Releases 1.2 and 1.2.1 are not signed off (run "Release 1.2 and 1.2.1,
+  second attempt"). Fixed since the first attempt and tried: the routing
+  of changed nets is checked with the router's own DRC and routed again
+  (release 1.2's ECO stage: 1 marker, cleared in one round; routing and
+  DRC then passed at sign-off); the spare flops sit behind clock gates
+  (idle 15.49% -> 14.84% of full load, a margin of 0.16 points). Left on
+  the trial base, with fixes in main that no run has confirmed: equiv
+  ERROR (8 spare flops undecided; now compared with the spare gates held
+  open, which passed `signoff run --only equiv` there); clock-pin slew
+  71.2 ps at TT on a spare flop (limit 60), since the gated spare
+  branches are sparse (leaves of 3 to 15 flops spanning up to 123 um):
+  not fixed. Next: denser gated branches (a gate for a few clusters) or
+  ungated spare flops in the control clusters only (below), a clean
+  `make signoff SIGNOFF_FLAGS=--record`, then the 1.2.1 ECO on it. On that trial base, setup
+  at SS (+21.4 ps) and hold at FF (+6.0 ps) already met 1.2.1's aims
+  (+10 and +5), so 1.2.1's proving change has to be chosen anew from the
+  new base's paths (`eco/release_1_2_1.eco` was written for the first
+  attempt's base).
+- Idle power margin: 0.16 points on the trial base. An alternative that
+  no run has tried: spare flops only in the control and register
+  clusters, clocked straight from the tree (70 flops; estimated from the
+  first attempt's per-instance idle power, 14.86%).
+- A metal-only ECO trial (`eco/trial_1_2_hold.eco`: one spare delay
+  cell on the trial base's worst hold path) is described in the run
+  record; it is not a release.
 - The detailed router, restarted on a routed block with no edit, reports
   about 1,500 M1 and M2 spacing violations in its own finished routing and
   works over every net (run "Release 1.2 and 1.2.1"): any flow step that
@@ -142,7 +157,10 @@ nothing open at sign-off. These misses and weaknesses stay listed:
   ps at FF on a register path, 271 of its 350 hold cells on input ports.
 - With a hold margin of 10 ps (a test setting), the ECO stage's hold Vt
   round slowed 73 cells and the slow corner's worst setup read -1,211 ps
-  with no failing endpoint; not investigated. Releases use 3 ps.
+  with no failing endpoint; the run at 9ea7446 (margin 3 ps) showed the
+  same after a hold Vt round that slowed no cell: -1,081.2 ps at SS with
+  no failing endpoint, and +14.7 ps once the stage went on. Not
+  investigated.
 - The flow's fanout limit of 64 is set from one routed database (run
   "Slew after routing"); nets of 64 loads are its largest.
 - `u_input/s0_first` starts many of the worst paths after the tree and
@@ -210,6 +228,47 @@ power of 1.2.1.
 Release 1.2.1's final layout (`scripts/layout_picture.py`): units as in
 the picture above, spare cells as black marks, the three that the ECO uses
 in red.
+
+### Second attempt
+
+Run "Release 1.2 and 1.2.1, second attempt" changed two things and tried
+them, but made no release:
+
+- The routing of changed nets (`flow/eco_route.py`) now checks them with
+  the router's own DRC (`check_drc`, two grids) on the whole database and
+  routes again, with a small held neighbour released or a blockage at the
+  marker, at most four rounds. On the first attempt's 1.2.1 ECO: five
+  corner-spacing markers, none after two rounds. In the second release
+  run's ECO stage: one marker, none after one round; routing and DRC then
+  passed at sign-off.
+- Spare flops are behind a clock gate a grid row, shut in function by an
+  enable flop (1,188 spare cells with the 27 of the gates).
+
+Commit 9ea7446's clean run reached GDS, but its ECO stage and then
+sign-off stopped on two faults (a 58-pin neighbour released; the gates'
+nets named as their cells), both fixed in main. The figures below come
+from a trial sign-off of that run's database with those 18 nets renamed
+by a script, and a metal-only ECO trial on it; neither is a release, and
+no record was committed.
+
+| figure | release 1.2, first attempt | trial base, second attempt | ECO trial on it |
+|---|---|---|---|
+| sign-off | SIGNOFF FAIL (routing) | SIGNOFF FAIL: equiv error (8 spare flops undecided), clocks (71.2 ps slew at a spare flop) | same two; frozen 18 of 18, routing, DRC, LVS pass |
+| setup at SS, TT, FF (ps) | +4.2, +143.6, +194.0 | +21.4, +127.4, +175.9 | +21.4, +127.4, +175.9 |
+| hold at FF, TT, SS (ps) | +4.0, +10.5, +10.5 | +6.0, +10.4, +8.3 | +6.2, +10.4, +8.3 |
+| placed cells, standard-cell area (um2) | 92,587, 12,438 | 92,579, 12,448 | same |
+| SLVT share | 28.6% | 28.8% | same |
+| power full load, standard cells (mW) | 74.65, 32.14 | 74.42, 31.91 | not run |
+| idle, quarter load of full load | 15.49% (fails), 33.08% | 14.84%, 32.57% | not run |
+| scan shift (`make netsim-scan`) | 16 of 16 | 16 of 16, 8,902 flops | not run |
+| ECO figures | -- | -- | cells added, removed, moved, resized 0; nets rerouted 3; masks M1 to M4, V1 to V3 |
+
+![trial of the second attempt, ECO trial layout](doc/images/trial_1_2_second.png)
+
+The ECO trial's final layout (`scripts/layout_picture.py`). Red marks are
+spare cells whose inputs are off a tie net: the delay cell that the trial
+uses, and also the spare clock gates and enable flops, whose inputs are
+the clock, the scan enable and the enable.
 
 ## Release 1.1
 
