@@ -68,7 +68,9 @@
       "+test=tables",
       "+test=registers",
       "+test=reset_core",
-      "+test=reset_cfg"
+      "+test=reset_cfg",
+      "+test=record_slot",
+      "+test=settling"
     ]
   },
   "spec": "doc/plan.rst",

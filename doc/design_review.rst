@@ -31,9 +31,9 @@ First review
      - One word a beat fills a buffer after 256 beats, so few full-load
        blocks fit.
      - serious
-     - 3-bit entries packed across words, a header list at the top of the
-       buffer; 10,240 entries and 48 headers a record; longer blocks are
-       marked short.
+     - 3-bit entries packed across words, a header list and its sum slots
+       at the top of the buffer; 9,557 entries and 48 headers a record;
+       longer blocks are marked short.
      - bench run ``test=records`` (steps "256-QAM block", "QPSK block",
        "short block"): a 9,128-entry 256-QAM block (9,125 is not a whole
        number of REs) and a 7,680-entry QPSK block in full, a 12,000-entry
@@ -45,7 +45,7 @@ First review
      - Headers keep the factor and clip limit in use; c_next = c_used x
        ratio; a layer whose factor changed inside a record is skipped.
      - model study (one and two slots late: the factor goes from 1024 to
-       482 to 538 around the ideal 512 at the first update and stays there)
+       488 to 532 around the ideal 512 at the first update and stays there)
        and bench run ``test=updates`` (steps "one slot late", "two slots
        late"). Passes at 230c676.
    * - O4
@@ -201,3 +201,40 @@ Second review
      - A header is also written when the factor or clip limit changes.
      - bench run ``test=updates`` (step "factor change inside a record"):
        no update. Passes at 230c676.
+
+Faults found after layout
+-------------------------
+
+Two faults of the specification and the design were found after release
+1.1 had been laid out. Both were mended in the RTL at the cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run, state
+   * - F1
+     - A slot whose first REC group passes with RECORD_EN clear opens a
+       record at a later REC group once RECORD_EN is set, so the record
+       holds the end of a code block and its decisions meet the wrong
+       LLRs.
+     - serious
+     - A slot's first REC group uses up its record whatever RECORD_EN is
+       (Record, Sampling).
+     - bench run ``test=record_slot``: no record in that slot, buffer 0
+       stays FREE.
+   * - F2
+     - The update divided the measured log ratio of a bin by the bin's
+       nominal centre, so the loop settled where the bin's LLRs average the
+       centre, which depends on the channel (a third below the calibrated
+       factor in one case), and needed three or more updates.
+     - serious
+     - Each header's segment gets a sum slot with the sums of the LLR
+       magnitudes in bins 1 and 2; the update divides by the mean
+       magnitude that the record reported in the bin (Update engine).
+     - bench run ``test=settling`` (calibrated LLRs from factor 2048);
+       model study of the settling on an AWGN channel.

@@ -146,7 +146,9 @@ input register ever stalls. The credit count is a 10-bit counter. It is
 zero and the link is *stopped* after a core reset. A pulse on
 ``llr_credit`` is captured in a register at the east edge and adds one to
 the count in the next cycle, except while the link is stopped, when
-returned credits are dropped. Each accepted data beat, framed or orphan,
+returned credits are dropped: ``llr_credit`` high at edge n adds one to the
+count at edge n + 1. ``det_ready`` is high from an edge exactly when the
+count after that edge is non-zero, the link runs and no lead stall applies. Each accepted data beat, framed or orphan,
 takes one credit. Descriptors take no credit, but since ``det_ready`` comes
 from a register and cannot depend on ``det_desc``, no beat of either kind is
 accepted while the count is zero or the link is stopped.
@@ -334,11 +336,15 @@ E hard decisions one for one, even where the code block starts or ends
 inside a beat. A group with FIRST > LAST, or FIRST beyond its last RE,
 contributes nothing.
 
-A slot begins at a group with SLOT set. A record opens at the first group
-with REC set in a slot, if ``CONTROL.RECORD_EN`` is set. It closes when the
-last recorded beat of a group with END set has been written, or when a
-group with SLOT set arrives while it is still open, whichever is first.
-Recorded LLRs are taken as they enter the output register.
+A group's SLOT, REC and END take effect with its first data beat; a group
+without data beats has no effect. A slot begins at a group with SLOT set. A
+record opens at the first group with REC set in a slot, if
+``CONTROL.RECORD_EN`` is set. It closes when the last recorded beat of a
+group with END set has been written, or when the first data beat of a group
+with SLOT set arrives while it is still open, whichever is first. An END
+group cut short before the beat that holds LAST closes nothing; the record
+then closes at the next SLOT group. Recorded LLRs are taken as they enter
+the output register.
 
 Buffer choice, states and tags
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -349,16 +355,18 @@ a short flag and a slot parity, all in flops.
 ======== ===== =========================================================
 state    code  meaning
 ======== ===== =========================================================
-FREE     0     never used since reset, or counted
+FREE     0     never used since reset, or counted and updated
 WRITING  1     the open record
 CLOSED   2     a whole record, waiting for feedback
-COUNTING 3     its feedback is being counted
+COUNTING 3     its feedback is being counted, or its update has not
+               ended (also while HOLD holds it back)
 ======== ===== =========================================================
 
 A new record takes the first buffer in round-robin order after the one
 used last that is FREE or CLOSED, never one that is WRITING or COUNTING. A
 CLOSED record taken this way is lost. If no buffer qualifies, the slot is
-not recorded and ``REC_SKIP`` counts it. Since at most one buffer writes and
+not recorded and ``REC_SKIP`` counts it. After a core reset the first
+record takes buffer 0. Since at most one buffer writes and
 one counts at a time, two buffers always qualify; the rule stands for
 robustness.
 
@@ -392,8 +400,8 @@ BIN ``|LLR|``
 
 Entry n occupies bits 3n to 3n + 2 of a bit stream that starts at bit 0 of
 word 0 and runs across words (bit 128 w + k of the stream is bit k of word
-w), so an entry may straddle two words. Words 0 to 239 hold entries, at
-most 10,240 a record.
+w), so an entry may straddle two words. Words 0 to 223 hold entries, at
+most 9,557 a record.
 
 A header is written for the first recorded group of a record, and for each
 later recorded group whose carrier, layer, modulation, factor or clip limit
@@ -412,13 +420,30 @@ bits      field
 ========= ======================================================
 
 Header h is in word 255 - (h div 3), bits 42 (h mod 3) to 42 (h mod 3) + 41.
-A record holds at most 48 headers. Unwritten bits of a written word are
-zero; words that are never written are undefined.
+A record holds at most 48 headers.
+
+The entries that follow header h, up to the next header or the end of the
+record, are its segment. When the segment ends, a 42-bit sum slot is written
+for it, which the update engine needs to find the mean magnitude of a bin's
+LLRs:
+
+========= ======================================================
+bits      field
+========= ======================================================
+[16:0]    S1, the sum of ``|LLR|`` over the segment's entries in bin 1
+[35:17]   S2, the same over its entries in bin 2
+[39:36]   layer
+[41:40]   zero
+========= ======================================================
+
+Sum slot h is in word 239 - (h div 3), bits 42 (h mod 3) to
+42 (h mod 3) + 41. Unwritten bits of a written word are zero; words that
+are never written are undefined.
 
 Short records
 ~~~~~~~~~~~~~
 
-An RE whose entries would pass 10,240, or a group that needs a 49th header,
+An RE whose entries would pass 9,557, or a group that needs a 49th header,
 makes the record short: nothing more is recorded into it, the short flag
 is set, ``REC_SHORT`` counts it, and it closes as usual. Beats not recorded
 have ``llr_rec`` low.
@@ -437,8 +462,9 @@ beat w, with ``hd_tag`` naming the record and ``hd_last`` on the final beat.
 A beat whose tag names a CLOSED buffer starts counting that record (state
 COUNTING). Beats of the record being counted continue it. Counting ends at
 ``hd_last``, or when a beat with another tag arrives, which is then handled
-afresh. When counting ends the buffer becomes FREE and the update engine
-starts on the record's pair of banks.
+afresh. When counting ends the update engine starts on the record's pair of
+banks. The buffer stays COUNTING, since the engine reads the record's sum
+slots from it, and becomes FREE when the engine has finished that record.
 
 A beat whose tag names no CLOSED or COUNTING buffer is accepted and dropped,
 and counts in ``FB_UNMATCHED``. Decisions beyond the record's entry count
@@ -463,8 +489,10 @@ entries, so no counter overflows. The read-modify-write runs one entry a
 cycle with a bypass from the write data to a read of the same address in
 the next cycle, and never stalls.
 
-While the update engine works on a pair, feedback for a record of that
-pair waits with ``hd_ready`` low. Feedback for the other pair proceeds.
+While the update engine works on a pair, the first beat of a record of
+that pair is taken and held, and ``hd_ready`` then stays low until the
+update engine is idle (at most UPDATE_BOUND cycles after the end of
+counting). Feedback for the other pair proceeds.
 
 Counter clear
 ~~~~~~~~~~~~~
@@ -487,9 +515,10 @@ headers and ctx its context:
    six fractional bits by linear interpolation).
 3. Factor. Bin beta = 1 if ``D_1 >= 4`` and ``A_1 > D_1``; else beta = 2 if
    ``D_2 >= 4`` and ``A_2 > D_2``; else the factor is kept.
-   ``LAMBDA = LOG(A_beta) - LOG(D_beta)``,
-   ``RATIO = (LAMBDA * K_beta) >> 6`` with K_1 = 1514 and K_2 = 528,
-   clamped to ``[1024, 16384]``,
+   ``LAMBDA = LOG(A_beta) - LOG(D_beta)``, ``N = A_beta + D_beta``, and S
+   the sum of S1 (beta = 1) or S2 (beta = 2) over the record's sum slots of
+   the layer, which the engine reads from the record's buffer.
+   ``RATIO = (LAMBDA * N * 2839) div (16 S)``, clamped to ``[1024, 16384]``,
    ``C_next = (C_used * RATIO + 2048) >> 12`` clamped to ``[16, 4095]``.
 4. Clip limit. If ``D_3 >= 1`` and ``A_3 >= 1``:
    ``L3 = (max(LOG(A_3) - LOG(D_3), 0) * 2839) >> 16`` and
@@ -499,11 +528,24 @@ headers and ctx its context:
    that the record was made with, the table entry
    ctx is written with both, and ``UPDATES`` counts it.
 
-K_beta is ln 2 divided by the bin's centre in nats (1.875 and 5.375),
-in units of 2^-12; 2839 / 2^16 is 4 ln 2, which turns a log2 ratio into
-LLR units. Because the factor is computed from the factor that the record
-was made with (c_next = c_used x ratio), the loop settles in one update
-whatever the decoding delay.
+2839 / 2^16 is 4 ln 2 / 64, which turns LOG's log2 ratio into LLR units.
+So ``LAMBDA * 2839 / 2^16`` is the log ratio of agreements to disagreements
+measured in bin beta, S / N is the mean magnitude of the LLRs that the
+record holds in that bin, and RATIO is the first over the second in units
+of 2^-12. S covers every recorded entry of the layer in the bin, so the
+ratio is right only when the feedback covers the whole record, as the
+decoder returns it. Because the factor is computed from the factor that the
+record was made with (c_next = c_used x ratio), the loop settles in one
+update whatever the decoding delay.
+
+How closely it settles was measured on the model (settling study of the
+model): QPSK on an AWGN channel from -4 to +4 dB, LLRs calibrated at factor
+1024, one record of 9,556 entries a layer for each update, mean of 20 runs.
+After the first update the factor lies within 8% of 1024 from a start of
+1024 or 2048, and within 15% from a start of 512. After the third it lies
+within 9% from every start, below 1024 at the higher SNRs, where the log
+ratio of a bin's pooled counts falls short of its mean magnitude. A single
+run's factor scatters by up to 18% about the mean.
 
 The engine then clears both banks of the pair (64 cycles) and is idle. From
 the end of counting to idle takes at most UPDATE_BOUND = 1024 cycles.
@@ -579,6 +621,10 @@ A reset of the core domain alone:
   the reset began;
 - leaves the cfg domain, ``ID``, ``VERSION`` and the AXI4-Lite state as they
   are.
+
+A core reset restarts the tags, so before software loads the credit count
+after a core reset, the decoder must have dropped the feedback of every
+record sent before the reset.
 
 A reset of the cfg domain alone resets the AXI4-Lite slave and drops any
 access in flight without a response. A register write whose request had

@@ -24,6 +24,7 @@ UPDATES = 0x028
 COUNTERS = {FRAME_ERR: "FRAME_ERR", REC_SKIP: "REC_SKIP", REC_SHORT: "REC_SHORT",
             FB_UNMATCHED: "FB_UNMATCHED", FB_OVERRUN: "FB_OVERRUN", UPDATES: "UPDATES"}
 STOP = 1 << 31
+UPDATE_BUSY = 1 << 8
 TABLE_RESET = 1024 | 127 << 16
 
 
@@ -63,17 +64,22 @@ class Case:
         self.waiting = []
         self.credit = 0
         self.stopped = 1
+        self.releasing = set()
 
     def core_reset(self):
         self.model.core_reset()
         self.credit = 0
         self.stopped = 1
+        self.releasing = set()
 
     # detector lines
 
     def beat(self, desc, word, idle=0):
         self.det.append("%04X_%X_%032X" % (idle, int(desc), word))
+        opened = self.model.record_number, self.model.status["REC_SKIP"]
         out = self.model.push(desc, word)
+        if self.releasing and opened != (self.model.record_number, self.model.status["REC_SKIP"]):
+            raise RuntimeError("a record opens while buffers %s may still be updated" % sorted(self.releasing))
         if out is not None:
             flags = out.sog << 1 | out.rec
             self.llr.append("%X%X_%064X" % (flags, out.tag, out.data))
@@ -117,8 +123,14 @@ class Case:
         if words is None:
             words = feedback_words(bits)
         for word, last in words:
+            counting = self.model.counting
+            waiting = self.releasing | set(self.model.pending)
+            if counting != tag & 3 and tag & 3 in waiting and self.model.buffers[tag & 3].tag == tag:
+                raise RuntimeError("feedback for tag %d before its update ends" % tag)
             self.fb.append("0000_%X_%X_%08X" % (last, tag, word))
             self.model.feedback(tag, word, last)
+            if counting not in (None, self.model.counting) and not self.model.hold:
+                self.releasing.add(counting)
         count = len(self.fb) - self.fb_sent
         self.step(FEEDBACK, count, 0)
         self.fb_sent = len(self.fb)
@@ -199,7 +211,10 @@ class Case:
         mask = strobe_mask(strobe)
         if addr == CONTROL:
             word = (self.value(CONTROL) & ~mask) | (data & mask)
+            held = list(model.pending)
             model.write_control(word & 1, word >> 1 & 1, word >> 2 & 1)
+            if not model.hold:
+                self.releasing.update(held)
         elif addr == CREDIT and strobe == 0xF:
             if data & STOP:
                 self.stopped = 1
@@ -227,12 +242,23 @@ class Case:
             resp = OKAY if domain(addr) else DECERR
         if expect is None:
             expect = self.value(addr) if resp in (OKAY, RACE) else 0
+        if addr & 0xFFC == STATUS and resp in (OKAY, RACE):
+            self.check_released(mask)
         a = (addr & 0xFFF) | resp << 16 | int(alt is not None) << 19
         a |= int(background) << 20 | ready << 21
         self.step(READ, a, expect, mask, alt or 0, note=note)
 
     def poll(self, addr, expect, mask, reads=200):
         self.step(POLL, addr, expect, mask, reads)
+        if addr & 0xFFC == STATUS and mask & UPDATE_BUSY and not expect & UPDATE_BUSY:
+            self.releasing.clear()
+
+    def check_released(self, mask):
+        # the block keeps a counted buffer COUNTING until its update ends, which the model runs at
+        # once, so STATUS must wait for the update engine before it shows such a buffer
+        shown = mask & UPDATE_BUSY or any(mask >> 2 * b & 3 for b in self.releasing)
+        if self.releasing and shown:
+            raise RuntimeError("STATUS read while buffers %s may still be updated" % sorted(self.releasing))
 
     def status_mask(self):
         mask = 0x3FF | 1 << 10

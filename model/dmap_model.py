@@ -5,12 +5,13 @@ SCALE_W = 16
 SPACING = (46341, 20724, 10113, 5026)
 SEED = tuple(int(131072 / (128 + 2 * i + 1) + 0.5) for i in range(64))
 
-ENTRY_LIMIT = 10240
+ENTRY_LIMIT = 9557
 HEADER_LIMIT = 48
 RECORD_WORDS = 256
+HEADER_WORD = 255
+SUM_WORD = 239
 UPDATE_BOUND = 1024
 
-K_BIN = {1: 1514, 2: 528}
 FACTOR_RESET = 1024
 LIMIT_RESET = 127
 
@@ -286,16 +287,34 @@ class Header:
                 | self.limit << 33)
 
 
-def record_words(entries, headers):
+@dataclass
+class SumSlot:
+    bin1: int
+    bin2: int
+    layer: int
+
+    def pack(self):
+        return self.bin1 | self.bin2 << 17 | self.layer << 36
+
+    def add(self, llr):
+        code = entry_code(llr) & 3
+        if code == 1:
+            self.bin1 += abs(llr)
+        elif code == 2:
+            self.bin2 += abs(llr)
+
+
+def record_words(entries, headers, sums=()):
     words = [None] * RECORD_WORDS
     stream = 0
     for n, code in enumerate(entries):
         stream |= code << (3 * n)
     for w in range((3 * len(entries) + 127) // 128):
         words[w] = (stream >> (128 * w)) & ((1 << 128) - 1)
-    for h, header in enumerate(headers):
-        w = 255 - h // 3
-        words[w] = (words[w] or 0) | header.pack() << (42 * (h % 3))
+    for top, slots in ((HEADER_WORD, headers), (SUM_WORD, sums)):
+        for h, slot in enumerate(slots):
+            w = top - h // 3
+            words[w] = (words[w] or 0) | slot.pack() << (42 * (h % 3))
     return words
 
 
@@ -306,11 +325,17 @@ def log2_fixed(x):
     return 64 * shift + (((x << 6) >> shift) - 64)
 
 
-def next_factor(factor_used, agree, disagree):
+def layer_sums(sums, layer):
+    own = [slot for slot in sums if slot.layer == layer]
+    return (sum(slot.bin1 for slot in own), sum(slot.bin2 for slot in own))
+
+
+def next_factor(factor_used, agree, disagree, magnitude):
     for bin_ in (1, 2):
         if disagree[bin_] >= 4 and agree[bin_] > disagree[bin_]:
             lam = log2_fixed(agree[bin_]) - log2_fixed(disagree[bin_])
-            ratio = (lam * K_BIN[bin_]) >> 6
+            total = agree[bin_] + disagree[bin_]
+            ratio = (lam * total * 2839) // (16 * magnitude[bin_ - 1])
             ratio = min(max(ratio, 1024), 16384)
             return min(max((factor_used * ratio + 2048) >> 12, 16), 4095)
     return None
@@ -343,6 +368,7 @@ class Buffer:
     tag: int = 0
     entries: list = field(default_factory=list)
     headers: list = field(default_factory=list)
+    sums: list = field(default_factory=list)
     short: bool = False
     parity: int = 0
     number: int = 0
@@ -367,6 +393,7 @@ class Update:
     limit_used: int = 0
     factor_next: int = 0
     limit_next: int = 0
+    magnitude: tuple = ()
     written: bool = False
 
 
@@ -468,9 +495,10 @@ class Dmap:
                 self._close()
             self.slot_parity ^= 1
             self.slot_recorded = False
-        if desc.rec and not self.slot_recorded and self.record_en:
+        if desc.rec and not self.slot_recorded:
             self.slot_recorded = True
-            self._open()
+            if self.record_en:
+                self._open()
         group.recorded = bool(desc.rec) and self.writing is not None
 
     def _open(self):
@@ -516,7 +544,10 @@ class Dmap:
                 continue
             if new_header:
                 buf.headers.append(header)
+                buf.sums.append(SumSlot(0, 0, desc.layer))
             buf.entries.extend(entry_code(llr) for llr in llrs[k])
+            for llr in llrs[k]:
+                buf.sums[-1].add(llr)
             rec = 1
         tag = buf.tag if rec else 0
         if desc.end and desc.first <= last_re and beat == last_re // 4:
@@ -570,22 +601,22 @@ class Dmap:
         self.banks[bank][header.layer * 4 + bit // 2][code & 3] += 1
 
     def _end_counting(self):
-        buf = self.buffers[self.counting]
-        buf.state = FREE
+        self.pending.append(self.counting)
         self.counting = None
-        self.pending.append((buf.parity, list(buf.headers)))
         self.run_pending()
 
     def pair_busy(self, parity):
-        return any(p == parity for p, _ in self.pending)
+        return any(self.buffers[b].parity == parity for b in self.pending)
 
     def run_pending(self):
         while self.pending and not self.hold:
-            parity, headers = self.pending.pop(0)
-            self._update(parity, headers)
+            b = self.pending.pop(0)
+            self._update(self.buffers[b])
+            self.buffers[b].state = FREE
 
-    def _update(self, parity, headers):
+    def _update(self, buf):
         banks = self.banks
+        parity, headers, sums = buf.parity, buf.headers, buf.sums
         for layer in sorted({h.layer for h in headers}):
             own = [h for h in headers if h.layer == layer]
             kinds = {(h.carrier, h.factor, h.limit) for h in own}
@@ -598,7 +629,8 @@ class Dmap:
             disagree = tuple(sum(banks[2 * parity + 1][4 * layer + c][k]
                                  for c in range(4)) for k in range(4))
             factor_used, limit_used = own[0].factor, own[0].limit
-            factor = next_factor(factor_used, agree, disagree)
+            magnitude = layer_sums(sums, layer)
+            factor = next_factor(factor_used, agree, disagree, magnitude)
             limit = next_limit(limit_used, agree, disagree)
             factor = factor_used if factor is None else factor
             limit = limit_used if limit is None else limit
@@ -612,6 +644,6 @@ class Dmap:
                                        factor_used=factor_used,
                                        limit_used=limit_used,
                                        factor_next=factor, limit_next=limit,
-                                       written=written))
+                                       magnitude=magnitude, written=written))
         for bank in (2 * parity, 2 * parity + 1):
             banks[bank] = [[0] * 4 for _ in range(64)]

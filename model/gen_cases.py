@@ -2,14 +2,15 @@ import argparse
 import math
 import os
 import random
+from dataclasses import replace
 
 from cases import (CONTROL, CREDIT, DECERR, FB_OVERRUN, FB_UNMATCHED, FRAME_ERR,
                    ID, NONE, RACE, REC_SHORT, REC_SKIP, STATUS, STOP,
                    SYNC_ACCESS, SYNC_CREDIT, SYNC_DET, SYNC_FB, SYNC_LLR,
-                   TABLE_RESET, UPDATES, VERSION, Case, count, table)
+                   TABLE_RESET, UPDATE_BUSY, UPDATES, VERSION, Case, count, table)
 from channel import Channel, block_bits, feedback_words
-from dmap_model import (CLOSED, COUNTING, UPDATE_BOUND, Descriptor, Dmap, context, join_beat,
-                        threshold_base)
+from dmap_model import (CLOSED, COUNTING, FREE, UPDATE_BOUND, Descriptor, Dmap, beat_llrs, context,
+                        entry_code, join_beat, threshold_base)
 from vectors import (aimed_descriptor, edge_plan, pick_factor, pick_limit, sensitive_value, tie_plan,
                      tie_values)
 
@@ -368,6 +369,11 @@ def feedback_block(case, tag, bits, part=None, extra=0):
     case.feedback(tag, words=words if part is None else words[part])
 
 
+def read_held_status(case, note=None):
+    assert case.model.hold and case.model.pending
+    case.read(STATUS, mask=case.status_mask() | UPDATE_BUSY, note=note)
+
+
 def settle(case, rng, layers):
     filler(case, rng, layers)
     case.send()
@@ -396,12 +402,16 @@ def records(scale_w):
     case.write(CONTROL, 0b111)
     feedback_block(case, model.buffers[0].tag, bits)
     case.quiesce(300)
+    assert model.buffers[0].state == COUNTING
+    read_held_status(case, "counted, update held")
     parity = model.buffers[0].parity
     read_layer_counts(case, parity, 1)
     read_layer_counts(case, 1 - parity, 1)
     case.read(count(2 * parity, 4 * 2, 0))
     case.write(CONTROL, 0b011)
     case.quiesce()
+    assert model.buffers[0].state == FREE
+    case.read_status("updated")
     case.read(table(1))
     case.read(UPDATES)
     case.read(FB_OVERRUN)
@@ -438,7 +448,7 @@ def records(scale_w):
     case.read(table(3))
     case.read(FB_OVERRUN)
 
-    # 12,000 LLRs of 64-QAM, made short after 1,706 REs
+    # 12,000 LLRs of 64-QAM, made short after 1,592 REs
     case.label(4, "short block")
     sixty = Channel(gain=1.0, noise=0.03, seed=164)
     bits = []
@@ -447,7 +457,7 @@ def records(scale_w):
                                    first=0, last=95 if g < 20 else 79, end=int(g == 20))
     settle(case, rng, others)
     assert len(bits) == 12000 and model.buffers[3].short
-    assert len(model.buffers[3].entries) == 10236
+    assert len(model.buffers[3].entries) == 9552
     case.read(REC_SHORT)
     case.read_status()
     feedback_block(case, model.buffers[3].tag, bits)
@@ -626,10 +636,11 @@ def records(scale_w):
         case.read(UPDATES)
     assert short_buffers == overrun_buffers == {0, 1, 2, 3}
 
-    # full records of 10,240 entries and 48 headers, in every buffer. The last twelve headers cover
-    # the last 24 entries, so the last entry word stands next to a header word that is read back
-    # only at the end. The counts are read under HOLD: every count of the pair for the first, and
-    # for the others those of the last four headers' layers, which a wrong last header word moves.
+    # full records of 9,556 entries and 48 headers, in every buffer. The last twelve headers cover
+    # the last 24 entries, so the last entry word stands next to the sum slots of the last three
+    # headers, which are written only at the end. The counts are read under HOLD: every count of
+    # the pair for the first, and for the others those of the last four headers' layers, which a
+    # wrong last header word moves.
     case.label(10, "full buffers")
     full = Channel(gain=1.0, noise=0.01, seed=168)
     full_buffers = []
@@ -637,20 +648,20 @@ def records(scale_w):
         filler(case, rng, others, prb=1, slot=1)
         bits = []
         for g in range(48):
-            if g < 12:
+            if g < 11:
                 fields = dict(modulation=3, prb=8, first=0, last=95)
             elif g < 35:
                 first = (1, 2, 0, 3)[g % 4]
                 fields = dict(modulation=3, prb=1, first=first, last=first + 4)
             elif g == 35:
-                fields = dict(modulation=3, prb=1, first=2, last=11)
+                fields = dict(modulation=1, prb=3, first=2, last=32)
             else:
                 fields = dict(modulation=0, prb=1, first=g % 4, last=g % 4)
             bits += case.channel_group(full, 0.7, layer=g % 16, rec=1, end=int(g == 47), **fields)
         settle(case, rng, others)
         buf = model.buffers[model.last_buffer]
-        assert len(buf.entries) == 10240 and len(buf.headers) == 48 and not buf.short
-        assert [h.index for h in buf.headers[36:]] == list(range(10216, 10240, 2))
+        assert len(buf.entries) == 9556 and len(buf.headers) == 48 and not buf.short
+        assert [h.index for h in buf.headers[36:]] == list(range(9532, 9556, 2))
         full_buffers.append(model.last_buffer)
         case.read_status()
         case.write(CONTROL, 0b111)
@@ -665,6 +676,31 @@ def records(scale_w):
         case.read(UPDATES)
     assert sorted(full_buffers) == [0, 1, 2, 3]
 
+    # two counted records, one of each pair, wait under HOLD for their updates in the next two
+    # buffers in turn, so a new record takes the third and the closed record there is lost
+    case.label(11, "held updates")
+    for layer in (1, 2, 3, 4):
+        ring_record(layer)
+    last = model.last_buffer
+    held = [model.buffers[(last + step) % 4] for step in (1, 2)]
+    assert all(buf.state == CLOSED for buf in model.buffers)
+    assert held[0].parity != held[1].parity
+    case.write(CONTROL, 0b111)
+    for buf in held:
+        feedback_block(case, buf.tag, ring_bits[buf.tag])
+    case.quiesce(300)
+    assert [buf.state for buf in held] == [COUNTING, COUNTING] and len(model.pending) == 2
+    read_held_status(case, "two updates held")
+    lost = model.buffers[(last + 3) % 4].tag
+    ring_record(5)
+    assert model.last_buffer == (last + 3) % 4 and model.buffers[model.last_buffer].tag != lost
+    read_held_status(case, "record skips both")
+    case.write(CONTROL, 0b011)
+    case.quiesce()
+    assert [buf.state for buf in held] == [FREE, FREE]
+    case.read_status("both updated")
+    case.read(UPDATES)
+
     case.tail()
     case.send()
     case.quiesce()
@@ -672,6 +708,53 @@ def records(scale_w):
         case.read(table(ctx))
     case.read_counters()
     case.read(FB_OVERRUN)
+    case.read(REC_SKIP, 0)
+    case.end()
+    return case
+
+
+def record_slot(scale_w):
+    case = new_case("record_slot", scale_w)
+    model = case.model
+    channel = Channel(gain=1.0, noise=0.1, seed=221)
+    case.start()
+
+    # the slot's first REC group passes while recording is disabled
+    case.label(1, "recording disabled at the first REC group")
+    case.write(CONTROL, 0b001)
+    fields = dict(modulation=1, prb=2, rec=1, first=0, last=95)
+    descs = [channel.descriptor(layer=6, slot=1, **fields), channel.descriptor(layer=6, **fields)]
+    groups = [channel.group(desc)[0] for desc in descs]
+    case.beat(True, descs[0].pack())
+    case.waiting = groups[0]
+    case.group(descs[1], groups[1])
+    case.tail()
+    case.send()
+    case.sync(SYNC_DET | SYNC_LLR)
+    case.read(STATUS)
+
+    # enabled before a later REC group of the same slot, which must not open a record
+    case.label(2, "enabled inside the slot")
+    case.write(CONTROL, 0b011)
+    case.channel_group(channel, layer=6, end=1, **fields)
+    case.tail()
+    case.send()
+    case.sync(SYNC_DET | SYNC_LLR)
+    case.wait(SETTLE_CYCLES)
+    assert all(buf.state == FREE for buf in model.buffers) and model.record_number == 0
+    case.read(STATUS)
+    case.read(REC_SKIP, 0)
+    case.read(REC_SHORT, 0)
+
+    # the next slot is recorded in buffer 0
+    case.label(3, "next slot")
+    case.channel_group(channel, layer=6, slot=1, end=1, **fields)
+    case.tail()
+    case.send()
+    case.sync(SYNC_DET | SYNC_LLR)
+    case.wait(SETTLE_CYCLES)
+    assert model.buffers[0].state == CLOSED and model.buffers[0].tag == 4
+    case.read(STATUS)
     case.read(REC_SKIP, 0)
     case.end()
     return case
@@ -865,6 +948,71 @@ def updates(scale_w):
     case.tail()
     case.send()
     case.end()
+    return case
+
+
+# start factor 2048 against LLRs calibrated at factor 1024
+SETTLING_LAYER = 5
+SETTLING_GROUPS = 12
+SETTLING_RECORDS = 4
+
+
+def settling(scale_w):
+    case = new_case("settling", scale_w)
+    model = case.model
+    rng = random.Random(23)
+    case.start()
+    case.write(table(SETTLING_LAYER), 2048 | 127 << 16)
+    base = Descriptor(gain=30000, power=20000, filter_norm=4096, error=0, carrier=0,
+                      layer=SETTLING_LAYER, modulation=0, prb=8)
+    threshold = threshold_base(base.gain, base.modulation)
+    assert threshold == 2652
+    count = SETTLING_GROUPS * base.beats * 8
+    magnitudes = [round(threshold * (0.3 + 1.4 * k / (count - 1))) for k in range(count)]
+
+    factors = []
+    for record in range(SETTLING_RECORDS):
+        case.label(record + 1, "record %d" % (record + 1))
+        factor = model.factor[SETTLING_LAYER]
+        values = [magnitude * rng.choice((-1, 1)) for magnitude in rng.sample(magnitudes, count)]
+        llrs = []
+        for g in range(SETTLING_GROUPS):
+            desc = replace(base, slot=int(g == 0), rec=1, first=0, last=95,
+                           end=int(g == SETTLING_GROUPS - 1))
+            found = context(desc, factor, model.limit[SETTLING_LAYER], scale_w)
+            data = []
+            for j in range(desc.beats):
+                start = 8 * (g * desc.beats + j)
+                chunk = values[start:start + 8]
+                data.append(join_beat(list(zip(chunk[0::2], chunk[1::2]))))
+                llrs += [llr for re in beat_llrs(data[-1], found) for llr in re]
+            case.group(desc, data)
+        case.group(replace(base, prb=1), [join_beat([(threshold, threshold)] * 4)] * 3)
+        case.send()
+        case.sync(SYNC_DET | SYNC_LLR)
+        case.wait(SETTLE_CYCLES)
+        buf = model.buffers[model.last_buffer]
+        assert buf.entries == [entry_code(llr) for llr in llrs]
+        assert [(h.index, h.factor) for h in buf.headers] == [(0, factor)]
+
+        # the decoder agrees with an LLR's sign as often as the LLR at factor 1024 says
+        bits = []
+        for llr in llrs:
+            sign = int(llr < 0)
+            agree = rng.random() < 1 / (1 + math.exp(-abs(llr) / 4 * 1024 / factor))
+            bits.append(sign if agree else 1 - sign)
+        case.feedback(buf.tag, bits=bits)
+        case.quiesce()
+        assert model.updates[-1].factor_used == factor
+        case.read(table(SETTLING_LAYER), note="after the update")
+        factors.append(model.factor[SETTLING_LAYER])
+    case.read(UPDATES)
+    case.tail()
+    case.send()
+    case.end()
+
+    print("settling: factor 2048, then %s" % ", ".join(map(str, factors)))
+    assert all(abs(factor - 1024) <= 102.4 for factor in factors), factors
     return case
 
 
@@ -1248,7 +1396,7 @@ def reset_cfg(scale_w):
 
 
 CASES = (workload, idle, quarter, modulation, short_groups, credits, records, updates,
-         tables, registers, reset_core, reset_cfg)
+         tables, registers, reset_core, reset_cfg, record_slot, settling)
 
 
 def main():

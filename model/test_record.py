@@ -1,5 +1,5 @@
 from dmap_model import (CLOSED, COUNTING, FREE, WRITING, Descriptor, Dmap,
-                        Header, entry_code, join_beat, record_words)
+                        Header, SumSlot, entry_code, join_beat, record_words)
 
 
 def run_groups(model, descs, data=None):
@@ -44,6 +44,18 @@ def test_header_layout():
     assert words[254] == headers[3].pack()
     assert words[253] is None
     assert words[0] is None
+
+
+def test_sum_slot_layout():
+    assert SumSlot(bin1=1, bin2=1, layer=1).pack() == 0x10_0002_0001
+    assert SumSlot(bin1=0x1FFFF, bin2=0x7FFFF, layer=15).pack() == (1 << 40) - 1
+    slots = [SumSlot(h + 1, 2 * h + 1, h % 16) for h in range(4)]
+    words = record_words([], [], slots)
+    assert (words[239] >> 84) & ((1 << 42) - 1) == slots[2].pack()
+    assert words[239] & ((1 << 42) - 1) == slots[0].pack()
+    assert words[238] == slots[3].pack()
+    assert words[237] is None and words[240] is None
+    assert words[223] is None
 
 
 def test_framing_pairs_descriptors():
@@ -102,38 +114,81 @@ def test_small_block_record():
     expected = [entry_code(v) for v in out[0].llrs[3] + out[1].llrs[0] + out[1].llrs[1] + out[1].llrs[2]]
     assert buf.entries == expected
     assert len(expected) == 16
-    words = record_words(buf.entries, buf.headers)
+    words = record_words(buf.entries, buf.headers, buf.sums)
     stream = sum(code << (3 * n) for n, code in enumerate(expected))
     assert words[0] == stream
     assert words[255] == 0 | 1 << 14 | 7 << 15 | 1 << 19 | 1024 << 21 | 127 << 33
     assert words[1] is None and words[254] is None
 
+    # bins 0 and 3 add nothing to the sums
+    llrs = out[0].llrs[3] + out[1].llrs[0] + out[1].llrs[1] + out[1].llrs[2]
+    low = sum(abs(v) for v in llrs if 4 <= abs(v) <= 11)
+    high = sum(abs(v) for v in llrs if 12 <= abs(v) <= 31)
+    assert low and high and any(abs(v) <= 3 or abs(v) >= 32 for v in llrs)
+    assert words[239] == low | high << 17 | 7 << 36
+    assert words[238] is None and words[240] is None
+
+
+def test_sum_slot_for_each_segment():
+    model = Dmap()
+    descs = [Descriptor(modulation=1, prb=1, layer=layer, rec=1, first=0, last=11,
+                        slot=int(g == 0), end=int(g == 2)) for g, layer in enumerate((3, 9, 3))]
+    out = run_groups(model, descs, ramp)
+    buf = model.buffers[0]
+    assert [h.index for h in buf.headers] == [0, 48, 96]
+    assert [slot.layer for slot in buf.sums] == [3, 9, 3]
+    for g, slot in enumerate(buf.sums):
+        llrs = [v for beat in out[3 * g:3 * g + 3] for re in beat.llrs for v in re]
+        assert slot.bin1 == sum(abs(v) for v in llrs if 4 <= abs(v) <= 11)
+        assert slot.bin2 == sum(abs(v) for v in llrs if 12 <= abs(v) <= 31)
+    words = record_words(buf.entries, buf.headers, buf.sums)
+    assert words[239] == sum(slot.pack() << (42 * h) for h, slot in enumerate(buf.sums))
+
 
 def test_short_by_entries():
+    # 1,194 REs give 9,552 entries; RE 1,194 is the third of beat 298
     model = Dmap()
     descs = [Descriptor(modulation=3, rec=1, first=0, last=95, slot=int(g == 0),
                         end=int(g == 13)) for g in range(14)] + [Descriptor()]
     out = run_groups(model, descs)
     buf = model.buffers[0]
-    assert len(buf.entries) == 10240
+    assert len(buf.entries) == 9552
     assert buf.short and buf.state == CLOSED
     assert model.status["REC_SHORT"] == 1
-    assert len(buf.headers) == 1
+    assert len(buf.headers) == 1 and len(buf.sums) == 1
     recorded = [o.rec for o in out[:14 * 24]]
-    assert sum(recorded) == 320
-    assert recorded[319] == 1 and recorded[320] == 0
+    assert sum(recorded) == 299
+    assert recorded[298] == 1 and recorded[299] == 0
+
+
+def limit_record(last_group):
+    # 9,552 entries of 256-QAM, then the groups given
+    model = Dmap()
+    descs = [Descriptor(modulation=3, rec=1, first=0, last=95, slot=int(g == 0))
+             for g in range(12)]
+    descs.append(Descriptor(modulation=3, prb=4, rec=1, first=0, last=41))
+    descs += last_group
+    run_groups(model, descs)
+    return model, model.buffers[0]
 
 
 def test_full_record_at_limit():
-    model = Dmap()
-    descs = [Descriptor(modulation=3, rec=1, first=0, last=95, slot=int(g == 0))
-             for g in range(13)]
-    descs.append(Descriptor(modulation=3, rec=1, first=0, last=31, end=1))
-    descs.append(Descriptor())
-    run_groups(model, descs)
-    buf = model.buffers[0]
-    assert len(buf.entries) == 10240 and not buf.short
+    # one 16-QAM RE brings the record to 9,556 entries, the most that whole REs fill
+    model, buf = limit_record([Descriptor(modulation=1, prb=1, rec=1, first=0, last=0, end=1)])
+    assert len(buf.entries) == 9556 and not buf.short
     assert model.status["REC_SHORT"] == 0
+    words = record_words(buf.entries, buf.headers, buf.sums)
+    assert words[223] is not None and words[223] >> 124 == 0
+    assert [w for w in range(256) if words[w] is None] == list(range(224, 239)) + list(range(240, 255))
+
+
+def test_short_one_re_past_limit():
+    # a QPSK RE after 9,556 entries would make 9,558
+    model, buf = limit_record([Descriptor(modulation=1, prb=1, rec=1, first=0, last=0),
+                               Descriptor(modulation=0, prb=1, rec=1, first=0, last=0, end=1)])
+    assert len(buf.entries) == 9556 and buf.short
+    assert len(buf.headers) == 2
+    assert model.status["REC_SHORT"] == 1
 
 
 def test_short_by_headers():
@@ -207,10 +262,29 @@ def test_slot_parity():
 
 
 def test_short_by_entries_64qam():
-    # 1,706 REs give 10,236 entries and the next RE would pass 10,240
+    # 1,592 REs give 9,552 entries and the next RE would pass 9,557
     model = Dmap()
     descs = [Descriptor(modulation=2, rec=1, first=0, last=95, slot=int(g == 0),
                         end=int(g == 17)) for g in range(18)]
     run_groups(model, descs)
     buf = model.buffers[0]
-    assert len(buf.entries) == 10236 and buf.short
+    assert len(buf.entries) == 9552 and buf.short
+
+
+def test_first_rec_group_decides_the_slot():
+    # RECORD_EN set after the slot's first REC group leaves the slot unrecorded
+    model = Dmap()
+    model.write_control(1, 0, 0)
+    fields = dict(modulation=0, prb=2, rec=1, first=0, last=95)
+    run_groups(model, [Descriptor(slot=1, **fields), Descriptor(**fields)], ramp)
+    model.write_control(1, 1, 0)
+    out = run_groups(model, [Descriptor(end=1, **fields)], ramp)
+    assert len(out) == 6 and not any(o.rec or o.tag for o in out)
+    assert all(buf.state == FREE for buf in model.buffers)
+    assert model.record_number == 0 and model.status["REC_SKIP"] == 0
+    assert model.read_status() == 1 << 10
+
+    # the next slot records again
+    out = run_groups(model, [Descriptor(slot=1, end=1, **fields)], ramp)
+    assert all(o.rec and o.tag == 4 for o in out)
+    assert model.buffers[0].state == CLOSED

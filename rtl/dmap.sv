@@ -112,8 +112,8 @@ module dmap #(
   logic [3:0]                 buf_parity;
   logic                       start_count;
   logic [1:0]                 start_buf;
-  logic                       end_count;
-  logic [1:0]                 end_buf;
+  logic                       buf_release;
+  logic [1:0]                 buf_release_index;
   logic                       rd_req;
   logic [1:0]                 rd_buf;
   logic [7:0]                 rd_addr;
@@ -141,6 +141,12 @@ module dmap #(
   logic [15:0]                layer_car;
   logic [15:0][11:0]          layer_factor;
   logic [15:0][6:0]           layer_limit;
+  logic [1:0]                 rec_buf;
+  logic [5:0]                 rec_headers;
+  logic                       upd_mem_req;
+  logic [1:0]                 upd_mem_buf;
+  logic [7:0]                 upd_mem_addr;
+  logic                       upd_mem_grant;
   logic                       upd_busy;
   logic                       upd_pair;
   logic [15:0]                fb_unmatched_count;
@@ -382,8 +388,8 @@ module dmap #(
     .buf_parity        (buf_parity),
     .start_count       (start_count),
     .start_buf         (start_buf),
-    .end_count         (end_count),
-    .end_buf           (end_buf),
+    .buf_release       (buf_release),
+    .buf_release_index (buf_release_index),
     .rd_req            (rd_req),
     .rd_buf            (rd_buf),
     .rd_addr           (rd_addr),
@@ -412,12 +418,14 @@ module dmap #(
     .buf_parity         (buf_parity),
     .start_count        (start_count),
     .start_buf          (start_buf),
-    .end_count          (end_count),
-    .end_buf            (end_buf),
     .rd_req             (rd_req),
     .rd_buf             (rd_buf),
     .rd_addr            (rd_addr),
     .rd_data            (rd_data),
+    .upd_mem_req        (upd_mem_req),
+    .upd_mem_buf        (upd_mem_buf),
+    .upd_mem_addr       (upd_mem_addr),
+    .upd_mem_grant      (upd_mem_grant),
     .upd_rd_req         (upd_rd_req),
     .upd_rd_bank        (upd_rd_bank),
     .upd_rd_addr        (upd_rd_addr),
@@ -432,6 +440,8 @@ module dmap #(
     .cnt_rd_data        (cnt_rd_data),
     .rec_done           (rec_done),
     .rec_pair           (rec_pair),
+    .rec_buf            (rec_buf),
+    .rec_headers        (rec_headers),
     .layer_seen         (layer_seen),
     .layer_mixed        (layer_mixed),
     .layer_car          (layer_car),
@@ -453,11 +463,20 @@ module dmap #(
     .ctl_hold      (ctl_hold),
     .rec_done      (rec_done),
     .rec_pair      (rec_pair),
+    .rec_buf       (rec_buf),
+    .rec_headers   (rec_headers),
     .layer_seen    (layer_seen),
     .layer_mixed   (layer_mixed),
     .layer_car     (layer_car),
     .layer_factor  (layer_factor),
     .layer_limit   (layer_limit),
+    .buf_release   (buf_release),
+    .buf_release_index (buf_release_index),
+    .upd_mem_req   (upd_mem_req),
+    .upd_mem_buf   (upd_mem_buf),
+    .upd_mem_addr  (upd_mem_addr),
+    .upd_mem_grant (upd_mem_grant),
+    .mem_data      (rd_data),
     .upd_rd_req    (upd_rd_req),
     .upd_rd_bank   (upd_rd_bank),
     .upd_rd_addr   (upd_rd_addr),

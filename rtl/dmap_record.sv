@@ -39,8 +39,8 @@ module dmap_record
   output logic [3:0]        buf_parity,
   input  logic              start_count,
   input  logic [1:0]        start_buf,
-  input  logic              end_count,
-  input  logic [1:0]        end_buf,
+  input  logic              buf_release,
+  input  logic [1:0]        buf_release_index,
   input  logic              rd_req,
   input  logic [1:0]        rd_buf,
   input  logic [7:0]        rd_addr,
@@ -55,12 +55,18 @@ module dmap_record
   localparam logic [1:0]  WRITING = 2'd1;
   localparam logic [1:0]  CLOSED = 2'd2;
   localparam logic [1:0]  COUNTING = 2'd3;
-  localparam logic [13:0] ENTRY_LIMIT = 14'd10240;
+  localparam logic [13:0] ENTRY_LIMIT = 14'd9557;
   localparam logic [5:0]  HEADER_LIMIT = 6'd48;
 
   // entries in k REs of a modulation
   function automatic logic [5:0] entry_total(input logic [1:0] mod, input logic [2:0] res);
     return 6'({mod, 1'b0} + 3'd2) * 6'(res);
+  endfunction
+
+  // ones among eight bits
+  function automatic logic [3:0] ones(input logic [7:0] bits);
+    return ((4'(bits[0]) + 4'(bits[1])) + (4'(bits[2]) + 4'(bits[3])))
+      + ((4'(bits[4]) + 4'(bits[5])) + (4'(bits[6]) + 4'(bits[7])));
   endfunction
 
   // stream bits of k REs of a modulation
@@ -69,6 +75,8 @@ module dmap_record
   endfunction
 
   typedef struct packed {
+    logic       headed;
+    logic [3:0] layer;
     logic [3:0] mask;
     logic [1:0] mod;
     logic [6:0] rotate;
@@ -395,10 +403,11 @@ module dmap_record
         group_seen <= group_seen | mask_any;
       end
 
+      // a slot's first REC group uses up its record, even with recording off
       if (slot_start) begin
         slot_parity <= ~slot_parity;
-        slot_recorded <= want_open;
-      end else if (want_open) begin
+        slot_recorded <= beat_rec;
+      end else if (group_start && beat_rec) begin
         slot_recorded <= 1'b1;
       end
 
@@ -538,6 +547,8 @@ module dmap_record
   end
 
   always_comb begin
+    decided.headed = header_write;
+    decided.layer = beat_layer;
     decided.mask = record_mask;
     decided.mod = beat_mod;
     decided.rotate = rotate;
@@ -634,6 +645,48 @@ module dmap_record
     entries_q <= entries;
   end
 
+  // bin 1 and bin 2 magnitudes of each recorded re, for the segment sums.
+  // the folded value is one short of the magnitude for a negative llr, so
+  // each negative llr in a bin adds one more
+
+  logic [3:0]           capture_mask;
+  logic [1:0]           capture_mod;
+  logic [3:0][7:0]      in_bin1;
+  logic [3:0][7:0]      in_bin2;
+  logic [3:0][7:0]      negative;
+  logic [3:0][7:0][3:0] bin1_value;
+  logic [3:0][7:0][4:0] bin2_value;
+  logic [3:0][6:0]      re_bin1;
+  logic [3:0][7:0]      re_bin2;
+  logic [3:0][6:0]      re_bin1_q;
+  logic [3:0][7:0]      re_bin2_q;
+
+  assign capture_mask = pipe_fields[6].mask;
+  assign capture_mod = pipe_fields[6].mod;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < 8; i++) begin
+        negative[k][i] = llr_flat[64 * k + 8 * i + 7];
+        in_bin1[k][i] = capture_mask[k] && 3'(i) <= {capture_mod, 1'b1} && entries[24 * k + 3 * i +: 2] == 2'd1;
+        in_bin2[k][i] = capture_mask[k] && 3'(i) <= {capture_mod, 1'b1} && entries[24 * k + 3 * i +: 2] == 2'd2;
+        bin1_value[k][i] = in_bin1[k][i] ? llr_flat[64 * k + 8 * i +: 4] ^ {4{negative[k][i]}} : 4'd0;
+        bin2_value[k][i] = in_bin2[k][i] ? llr_flat[64 * k + 8 * i +: 5] ^ {5{negative[k][i]}} : 5'd0;
+      end
+      re_bin1[k] = ((7'(bin1_value[k][0]) + 7'(bin1_value[k][1])) + (7'(bin1_value[k][2]) + 7'(bin1_value[k][3])))
+        + ((7'(bin1_value[k][4]) + 7'(bin1_value[k][5])) + (7'(bin1_value[k][6]) + 7'(bin1_value[k][7])))
+        + 7'(ones(in_bin1[k] & negative[k]));
+      re_bin2[k] = ((8'(bin2_value[k][0]) + 8'(bin2_value[k][1])) + (8'(bin2_value[k][2]) + 8'(bin2_value[k][3])))
+        + ((8'(bin2_value[k][4]) + 8'(bin2_value[k][5])) + (8'(bin2_value[k][6]) + 8'(bin2_value[k][7])))
+        + 8'(ones(in_bin2[k] & negative[k]));
+    end
+  end
+
+  always_ff @(posedge entry_clk) begin
+    re_bin1_q <= re_bin1;
+    re_bin2_q <= re_bin2;
+  end
+
   // pack into the staging word
 
   slot_fields_t stage;
@@ -698,6 +751,144 @@ module dmap_record
     stage_word <= pipe_complete[7] ? carry : merged;
   end
 
+  // segment sums, stage 7. a header's segment ends at the next header or at
+  // the close, and its sum slot then goes out like a header word.
+
+  logic [8:0]   beat_bin1;
+  logic [9:0]   beat_bin2;
+  logic         segment_start;
+  logic         segment_end;
+  logic         segment_open;
+  logic [3:0]   segment_layer;
+  logic [16:0]  segment_bin1;
+  logic [18:0]  segment_bin2;
+  logic         segment_clk;
+  logic [39:0]  sum_value;
+  logic [79:0]  sum_word;
+  logic [119:0] sum_merged;
+  logic [1:0]   sum_slot;
+  logic [7:0]   sum_address;
+  logic         sum_ready;
+  logic         sum_waiting;
+  logic [1:0]   sum_wait_buffer;
+  logic         sum_room;
+  logic         sum_load;
+  logic         sum_clk;
+  logic         sum_pending;
+  logic [119:0] sum_pending_word;
+  logic [7:0]   sum_pending_address;
+  logic [1:0]   sum_pending_buffer;
+  logic         sum_pending_clk;
+  logic         sum_grant;
+
+  always_comb begin
+    beat_bin1 = (9'(re_bin1_q[0]) + 9'(re_bin1_q[1])) + (9'(re_bin1_q[2]) + 9'(re_bin1_q[3]));
+    beat_bin2 = (10'(re_bin2_q[0]) + 10'(re_bin2_q[1])) + (10'(re_bin2_q[2]) + 10'(re_bin2_q[3]));
+    segment_start = pipe_rec[7] & stage.headed;
+    segment_end = segment_open & (segment_start | pipe_flush[7]);
+    sum_value = {segment_layer, segment_bin2, segment_bin1};
+    case (sum_slot)
+      2'd0: sum_merged = {80'd0, sum_value};
+      2'd1: sum_merged = {40'd0, sum_value, sum_word[39:0]};
+      default: sum_merged = {sum_value, sum_word[79:0]};
+    endcase
+    sum_ready = segment_end & ((sum_slot == 2'd2) | pipe_flush[7]);
+    sum_room = ~sum_pending | sum_grant;
+    sum_load = (sum_ready | sum_waiting) & sum_room;
+  end
+
+  dmap_clock_gate u_cg_segment (
+    .clk     (clk),
+    .en      (pipe_rec[7] | pipe_flush[7]),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (segment_clk)
+  );
+
+  always_ff @(posedge segment_clk) begin
+    if (rst || pipe_flush[7]) begin
+      segment_open <= 1'b0;
+    end else if (segment_start) begin
+      segment_open <= 1'b1;
+    end
+
+    if (segment_start) begin
+      segment_layer <= stage.layer;
+      segment_bin1 <= 17'(beat_bin1);
+      segment_bin2 <= 19'(beat_bin2);
+    end else begin
+      segment_bin1 <= segment_bin1 + 17'(beat_bin1);
+      segment_bin2 <= segment_bin2 + 19'(beat_bin2);
+    end
+  end
+
+  // a full word always finds the pending register free, since full words
+  // come at least three headers apart. the last word of a record can meet
+  // a full word that a close right behind it keeps from the ram, and then
+  // waits here. it leaves in the cycle after the close at the latest, which
+  // writes no entry word, and the next record ends its first segment three
+  // cycles after that at the earliest.
+  dmap_clock_gate u_cg_sum (
+    .clk     (clk),
+    .en      (segment_end | sum_waiting),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    if (rst) begin
+      sum_slot <= 2'd0;
+      sum_address <= 8'd239;
+      sum_waiting <= 1'b0;
+    end else if (sum_waiting) begin
+      if (sum_room) begin
+        sum_slot <= 2'd0;
+        sum_address <= 8'd239;
+        sum_waiting <= 1'b0;
+      end
+    end else if (sum_ready && !sum_room) begin
+      sum_waiting <= 1'b1;
+      sum_wait_buffer <= stage.buffer;
+      sum_word <= sum_merged[79:0];
+    end else if (sum_ready) begin
+      sum_slot <= 2'd0;
+      sum_address <= pipe_flush[7] ? 8'd239 : sum_address - 8'd1;
+    end else begin
+      sum_slot <= sum_slot + 2'd1;
+      sum_word <= sum_merged[79:0];
+    end
+  end
+
+  dmap_clock_gate u_cg_sum_pending (
+    .clk     (clk),
+    .en      (sum_load),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (sum_pending_clk)
+  );
+
+  always_ff @(posedge sum_pending_clk) begin
+    sum_pending_address <= sum_address;
+    if (sum_waiting) begin
+      sum_pending_word <= {40'd0, sum_word};
+      sum_pending_buffer <= sum_wait_buffer;
+    end else begin
+      sum_pending_word <= sum_merged;
+      sum_pending_buffer <= stage.buffer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sum_pending <= 1'b0;
+    end else if (sum_load) begin
+      sum_pending <= 1'b1;
+    end else if (sum_grant) begin
+      sum_pending <= 1'b0;
+    end
+  end
+
   // buffer write register
 
   logic         write_beat;
@@ -712,7 +903,8 @@ module dmap_record
   assign write_beat = pipe_rec[7] & pipe_complete[7];
   assign write_flush = pipe_flush_data[7];
   assign pending_grant = header_pending & ~write_beat & ~write_flush;
-  assign write_load = write_beat | write_flush | pending_grant;
+  assign sum_grant = sum_pending & ~header_pending & ~write_beat & ~write_flush;
+  assign write_load = write_beat | write_flush | pending_grant | sum_grant;
 
   dmap_clock_gate u_cg_write (
     .clk     (clk),
@@ -731,10 +923,14 @@ module dmap_record
       out_data <= stage_word;
       out_address <= stage.address;
       out_buffer <= stage.buffer;
-    end else begin
+    end else if (pending_grant) begin
       out_data <= {4'd0, pending_word[119:80], 2'd0, pending_word[79:40], 2'd0, pending_word[39:0]};
       out_address <= pending_address;
       out_buffer <= pending_buffer;
+    end else begin
+      out_data <= {4'd0, sum_pending_word[119:80], 2'd0, sum_pending_word[79:40], 2'd0, sum_pending_word[39:0]};
+      out_address <= sum_pending_address;
+      out_buffer <= sum_pending_buffer;
     end
   end
 
@@ -751,7 +947,8 @@ module dmap_record
   // a closed record becomes CLOSED only once its last words are in the ram
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      close_done[b] = closing[b] && flushed[b] && !(out_valid && out_buffer == 2'(b)) && !(header_pending && pending_buffer == 2'(b));
+      close_done[b] = closing[b] && flushed[b] && !(out_valid && out_buffer == 2'(b)) && !(header_pending && pending_buffer == 2'(b))
+        && !(sum_pending && sum_pending_buffer == 2'(b)) && !(sum_waiting && sum_wait_buffer == 2'(b));
     end
   end
 
@@ -777,7 +974,7 @@ module dmap_record
           state[b] <= CLOSED;
         end else if (start_count && start_buf == 2'(b)) begin
           state[b] <= COUNTING;
-        end else if (end_count && end_buf == 2'(b)) begin
+        end else if (buf_release && buf_release_index == 2'(b)) begin
           state[b] <= FREE;
         end
 

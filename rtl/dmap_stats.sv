@@ -18,12 +18,15 @@ module dmap_stats (
   input  logic [3:0]        buf_parity,
   output logic              start_count,
   output logic [1:0]        start_buf,
-  output logic              end_count,
-  output logic [1:0]        end_buf,
   output logic              rd_req,
   output logic [1:0]        rd_buf,
   output logic [7:0]        rd_addr,
   input  logic [127:0]      rd_data,
+
+  input  logic              upd_mem_req,
+  input  logic [1:0]        upd_mem_buf,
+  input  logic [7:0]        upd_mem_addr,
+  output logic              upd_mem_grant,
 
   input  logic              upd_rd_req,
   input  logic [1:0]        upd_rd_bank,
@@ -41,6 +44,8 @@ module dmap_stats (
 
   output logic              rec_done,
   output logic              rec_pair,
+  output logic [1:0]        rec_buf,
+  output logic [5:0]        rec_headers,
   output logic [15:0]       layer_seen,
   output logic [15:0]       layer_mixed,
   output logic [15:0]       layer_car,
@@ -124,6 +129,8 @@ module dmap_stats (
   logic [13:0] entries_left;
   logic        pending_valid;
   logic        pending_pair;
+  logic [1:0]  pending_buf;
+  logic [5:0]  pending_headers;
 
   logic        work_valid;
   logic        work_last;
@@ -222,8 +229,6 @@ module dmap_stats (
 
   assign start_count = start;
   assign start_buf = head_buffer;
-  assign end_count = finish_done;
-  assign end_buf = count_tag[1:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -249,6 +254,8 @@ module dmap_stats (
       if (finish_done) begin
         pending_valid <= 1'b1;
         pending_pair <= count_parity;
+        pending_buf <= count_tag[1:0];
+        pending_headers <= count_headers;
       end else if (rec_done) begin
         pending_valid <= 1'b0;
       end
@@ -260,6 +267,8 @@ module dmap_stats (
   // meanwhile, because both pairs are busy.
   assign rec_done = pending_valid & ~upd_busy;
   assign rec_pair = pending_pair;
+  assign rec_buf = pending_buf;
+  assign rec_headers = pending_headers;
 
   // record ram reads, headers first
 
@@ -287,10 +296,22 @@ module dmap_stats (
     entry_fetch = mode == COUNT && !prefetch_valid && !entry_inflight && !header_fetch;
   end
 
-  assign rd_req = header_fetch | entry_fetch;
+  // the update engine reads sum slots in cycles that counting leaves free
+  assign upd_mem_grant = upd_mem_req & ~header_fetch & ~entry_fetch;
+  assign rd_req = header_fetch | entry_fetch | upd_mem_req;
   assign header_fields = {rd_data[123:84], rd_data[81:42], rd_data[39:0]};
-  assign rd_buf = count_tag[1:0];
-  assign rd_addr = header_fetch ? header_address : entry_address;
+  always_comb begin
+    if (header_fetch) begin
+      rd_buf = count_tag[1:0];
+      rd_addr = header_address;
+    end else if (entry_fetch) begin
+      rd_buf = count_tag[1:0];
+      rd_addr = entry_address;
+    end else begin
+      rd_buf = upd_mem_buf;
+      rd_addr = upd_mem_addr;
+    end
+  end
 
   // entry window
 

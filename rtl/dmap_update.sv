@@ -9,6 +9,8 @@ module dmap_update
 
   input  logic              rec_done,
   input  logic              rec_pair,
+  input  logic [1:0]        rec_buf,
+  input  logic [5:0]        rec_headers,
   input  logic [15:0]       layer_seen,
   input  logic [15:0]       layer_mixed,
   input  logic [15:0]       layer_car,
@@ -16,6 +18,14 @@ module dmap_update
   input  logic [15:0][6:0]  layer_limit,
   output logic              upd_busy,
   output logic              upd_pair,
+  output logic              buf_release,
+  output logic [1:0]        buf_release_index,
+
+  output logic              upd_mem_req,
+  output logic [1:0]        upd_mem_buf,
+  output logic [7:0]        upd_mem_addr,
+  input  logic              upd_mem_grant,
+  input  logic [127:0]      mem_data,
 
   output logic              upd_rd_req,
   output logic [1:0]        upd_rd_bank,
@@ -52,8 +62,9 @@ module dmap_update
 
   localparam logic [3:0] READ_LAST = 4'd8;
   localparam logic [3:0] CLEAR_LAST = 4'd3;
-  localparam logic [4:0] RELEASE_STEP = 5'd5;
-  localparam logic [4:0] COMPUTE_LAST = 5'd19;
+  localparam logic [5:0] RELEASE_STEP = 6'd5;
+  localparam logic [5:0] SCAN_WAIT = 6'd25;
+  localparam logic [5:0] COMPUTE_LAST = 6'd53;
 
   // log2 with six fractional bits, linear between powers of two
   function automatic logic [10:0] log_fixed(input logic [17:0] value);
@@ -73,12 +84,16 @@ module dmap_update
   logic [3:0] read_step;
   logic       computing;
   logic [3:0] layer;
-  logic [4:0] step;
+  logic [5:0] step;
   logic       take;
   logic       release_counts;
   logic       read_last_layer;
   logic       next_active;
   logic       first_active;
+  logic [1:0] record_buf;
+  logic [5:0] record_headers;
+  logic       scan_done;
+  logic       stall;
 
   // the reader sums a layer's counts, or clears a layer that is not updated,
   // while the previous layer is computed. it refills the sums only after
@@ -97,10 +112,12 @@ module dmap_update
       read_step <= 4'd0;
       computing <= 1'b0;
       layer <= 4'd0;
-      step <= 5'd0;
+      step <= 6'd0;
       upd_busy <= 1'b0;
       upd_pair <= 1'b0;
+      buf_release <= 1'b0;
     end else begin
+      buf_release <= engine == FLUSH;
       read_step <= read_step + 4'd1;
       case (engine)
         IDLE: begin
@@ -108,6 +125,8 @@ module dmap_update
             engine <= WAIT;
             upd_busy <= 1'b1;
             upd_pair <= rec_pair;
+            record_buf <= rec_buf;
+            record_headers <= rec_headers;
           end
         end
         WAIT: begin
@@ -176,15 +195,19 @@ module dmap_update
       if (take) begin
         computing <= 1'b1;
         layer <= read_layer;
-        step <= 5'd0;
-      end else if (computing) begin
-        step <= step + 5'd1;
+        step <= 6'd0;
+      end else if (computing && !stall) begin
+        step <= step + 6'd1;
         if (step == COMPUTE_LAST) begin
           computing <= 1'b0;
         end
       end
     end
   end
+
+  // the computation waits for the layer's sums before the division
+  assign stall = step == SCAN_WAIT && !scan_done;
+  assign buf_release_index = record_buf;
 
   // bank reads and clears, a clear goes with the read of the second bank at
   // that address, which still returns the old word
@@ -196,6 +219,63 @@ module dmap_update
     upd_clr = (reader == READER_READ && read_step >= 4'd4 && read_step <= 4'd7) || reader == READER_CLEAR;
     upd_clr_pair = upd_pair;
     upd_clr_addr = {read_layer, read_step[1:0]};
+  end
+
+  // sums of the layer's sum slots, read from the record's buffer while the
+  // layer's logs are formed
+
+  logic [4:0]  scan_words;
+  logic [4:0]  scan_issued;
+  logic [4:0]  scan_returned;
+  logic        scan_inflight;
+  logic [16:0] scan_bin1;
+  logic [18:0] scan_bin2;
+  logic [2:0]  slot_match;
+  logic [16:0] word_bin1;
+  logic [18:0] word_bin2;
+  logic        scan_clk;
+
+  always_comb begin
+    scan_words = 5'((7'(record_headers) + 7'd2) / 7'd3);
+    upd_mem_req = computing && scan_issued != scan_words;
+    upd_mem_buf = record_buf;
+    upd_mem_addr = 8'd239 - 8'(scan_issued);
+    scan_done = scan_returned == scan_words && !scan_inflight;
+    for (int s = 0; s < 3; s++) begin
+      slot_match[s] = 6'(3 * scan_returned + 5'(s)) < record_headers && mem_data[42 * s + 36 +: 4] == layer;
+    end
+    word_bin1 = ((slot_match[0] ? mem_data[16:0] : 17'd0) + (slot_match[1] ? mem_data[58:42] : 17'd0))
+      + (slot_match[2] ? mem_data[100:84] : 17'd0);
+    word_bin2 = ((slot_match[0] ? mem_data[35:17] : 19'd0) + (slot_match[1] ? mem_data[77:59] : 19'd0))
+      + (slot_match[2] ? mem_data[119:101] : 19'd0);
+  end
+
+  dmap_clock_gate u_cg_scan (
+    .clk     (clk),
+    .en      (take | computing),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (scan_clk)
+  );
+
+  always_ff @(posedge scan_clk) begin
+    if (rst || take) begin
+      scan_issued <= 5'd0;
+      scan_returned <= 5'd0;
+      scan_inflight <= 1'b0;
+      scan_bin1 <= 17'd0;
+      scan_bin2 <= 19'd0;
+    end else begin
+      scan_inflight <= upd_mem_req & upd_mem_grant;
+      if (upd_mem_req && upd_mem_grant) begin
+        scan_issued <= scan_issued + 5'd1;
+      end
+      if (scan_inflight) begin
+        scan_returned <= scan_returned + 5'd1;
+        scan_bin1 <= scan_bin1 + word_bin1;
+        scan_bin2 <= scan_bin2 + word_bin2;
+      end
+    end
   end
 
   // arithmetic
@@ -222,6 +302,19 @@ module dmap_update
   logic        subtract_next;
   logic [21:0] constant_operand;
   logic [21:0] constant_result;
+  logic        constant_load;
+  logic        constant_add;
+  logic [40:0] work;
+  logic [40:0] shifted;
+  logic        multiplying;
+  logic        dividing;
+  logic [22:0] divisor;
+  logic [26:0] wide_a;
+  logic [26:0] wide_b;
+  logic        wide_carry;
+  logic [26:0] wide_sum;
+  logic        fits;
+  logic        quotient_overflow;
   logic [14:0] ratio;
   logic [16:0] ratio_triple;
   logic [16:0] partial;
@@ -240,7 +333,7 @@ module dmap_update
   logic [17:0] log_input;
   logic [10:0] log_value;
   logic [1:0]  digit;
-  logic [15:0] ratio_raw;
+  logic [16:0] ratio_raw;
   logic [15:0] factor_raw;
   logic [7:0]  limit_raised;
   logic [11:0] factor_out;
@@ -252,64 +345,80 @@ module dmap_update
     factor_used = layer_factor[layer];
     limit_used = layer_limit[layer];
     pick = (beta == 2'd2) ? 2'd2 : 2'd1;
+    divisor = (beta == 2'd2) ? {scan_bin2, 4'd0} : {2'd0, scan_bin1, 4'd0};
 
     // one log unit, four operands in turn
     case (step)
-      5'd1: log_input = agree[pick];
-      5'd2: log_input = disagree[pick];
-      5'd3: log_input = agree[3];
+      6'd1: log_input = agree[pick];
+      6'd2: log_input = disagree[pick];
+      6'd3: log_input = agree[3];
       default: log_input = disagree[3];
     endcase
     log_value = log_fixed(log_input);
 
-    // constant product terms, set up one step ahead
-    // K_1 = 2048 - 512 - 16 - 4 - 2, K_2 = 512 + 16,
+    // constant product terms, set up one step ahead: the bin's log ratio,
+    // held through the product, then the third bin's, both times
     // 2839 = 2048 + 512 + 256 + 16 + 8 - 1
     subtract_next = 1'b0;
     case (step)
-      5'd4: term_next = (beta == 2'd2) ? 22'(lambda) << 9 : 22'(lambda) << 11;
-      5'd5: begin
-        term_next = (beta == 2'd2) ? 22'(lambda) << 4 : 22'(lambda) << 9;
-        subtract_next = beta != 2'd2;
-      end
-      5'd6: begin
-        term_next = (beta == 2'd2) ? 22'd0 : 22'(lambda) << 4;
+      6'd4: term_next = 22'(lambda) << 11;
+      6'd5: term_next = 22'(lambda) << 9;
+      6'd6: term_next = 22'(lambda) << 8;
+      6'd7: term_next = 22'(lambda) << 4;
+      6'd8: term_next = 22'(lambda) << 3;
+      6'd9: begin
+        term_next = 22'(lambda);
         subtract_next = 1'b1;
       end
-      5'd7: begin
-        term_next = (beta == 2'd2) ? 22'd0 : 22'(lambda) << 2;
-        subtract_next = 1'b1;
-      end
-      5'd8: begin
-        term_next = (beta == 2'd2) ? 22'd0 : 22'(lambda) << 1;
-        subtract_next = 1'b1;
-      end
-      5'd9: term_next = 22'(lambda_third) << 11;
-      5'd10: term_next = 22'(lambda_third) << 9;
-      5'd11: term_next = 22'(lambda_third) << 8;
-      5'd12: term_next = 22'(lambda_third) << 4;
-      5'd13: term_next = 22'(lambda_third) << 3;
-      5'd14: begin
+      6'd25: term_next = 22'(lambda_third) << 11;
+      6'd26: term_next = 22'(lambda_third) << 9;
+      6'd27: term_next = 22'(lambda_third) << 8;
+      6'd28: term_next = 22'(lambda_third) << 4;
+      6'd29: term_next = 22'(lambda_third) << 3;
+      6'd30: begin
         term_next = 22'(lambda_third);
         subtract_next = 1'b1;
       end
       default: term_next = 22'd0;
     endcase
+    constant_load = step == 6'd5 || step == 6'd26;
+    constant_add = (step >= 6'd6 && step <= 6'd10) || (step >= 6'd27 && step <= 6'd31);
 
-    ratio_raw = constant_sum[21:6];
-    if (ratio_raw < 16'd1024) begin
-      ratio_raw = 16'd1024;
-    end else if (ratio_raw > 16'd16384) begin
-      ratio_raw = 16'd16384;
+    // the work register holds the bin's count, then the product with it
+    // shifted in from the top, then the remainder over the quotient
+    multiplying = step >= 6'd11 && step <= 6'd24;
+    dividing = step >= 6'd26 && step <= 6'd43;
+    shifted = (step == 6'd26) ? work : work << 1;
+    if (multiplying) begin
+      wide_a = work[40:14];
+      wide_b = work[0] ? 27'(constant_sum) : 27'd0;
+      wide_carry = 1'b0;
+    end else if (dividing) begin
+      wide_a = 27'(shifted[40:17]);
+      wide_b = ~27'(divisor);
+      wide_carry = 1'b1;
+    end else begin
+      wide_a = 27'(agree[pick]);
+      wide_b = 27'(disagree[pick]);
+      wide_carry = 1'b0;
+    end
+    fits = !wide_sum[26];
+
+    // a quotient of 2^17 or more saturates
+    ratio_raw = work[16:0];
+    if (quotient_overflow || ratio_raw > 17'd16384) begin
+      ratio_raw = 17'd16384;
+    end else if (ratio_raw < 17'd1024) begin
+      ratio_raw = 17'd1024;
     end
 
     // radix 4 on the factor, two bits a step from the top, set up one step ahead
     case (step)
-      5'd11: digit = factor_used[11:10];
-      5'd12: digit = factor_used[9:8];
-      5'd13: digit = factor_used[7:6];
-      5'd14: digit = factor_used[5:4];
-      5'd15: digit = factor_used[3:2];
+      6'd45: digit = factor_used[11:10];
+      6'd46: digit = factor_used[9:8];
+      6'd47: digit = factor_used[7:6];
+      6'd48: digit = factor_used[5:4];
+      6'd49: digit = factor_used[3:2];
       default: digit = factor_used[1:0];
     endcase
     ratio_triple = 17'(ratio) + (17'(ratio) << 1);
@@ -346,6 +455,7 @@ module dmap_update
     end
     constant_operand = constant_subtract ? ~constant_term : constant_term;
     constant_result = 22'(prefix_add(64'(constant_sum), 64'(constant_operand), constant_subtract));
+    wide_sum = 27'(sparse_add(64'(wide_a), 64'(wide_b), wide_carry));
     product_next = 27'(prefix_add(64'(product << 2), 64'(partial), 1'b0));
     // (product + 2048) >> 12
     factor_rounded = 15'(prefix_add(64'(product[26:12]), 64'd0, product[11]));
@@ -375,7 +485,7 @@ module dmap_update
 
     if (computing) begin
       case (step)
-        5'd0: begin
+        6'd0: begin
           if (disagree[1] >= 18'd4 && agree[1] > disagree[1]) begin
             beta <= 2'd1;
           end else if (disagree[2] >= 18'd4 && agree[2] > disagree[2]) begin
@@ -391,46 +501,58 @@ module dmap_update
             limit_case <= 2'd0;
           end
         end
-        5'd1: log_agree <= log_value;
-        5'd2: log_disagree <= log_value;
-        5'd3: log_agree_third <= log_value;
-        5'd4: log_disagree_third <= log_value;
+        6'd1: log_agree <= log_value;
+        6'd2: log_disagree <= log_value;
+        6'd3: log_agree_third <= log_value;
+        6'd4: log_disagree_third <= log_value;
         default: begin
         end
       endcase
 
-      if (step == 5'd3) begin
+      if (step == 6'd3) begin
         lambda <= log_agree - log_disagree;
       end
-      if (step == 5'd5) begin
+      if (step == 6'd5) begin
         lambda_third <= (log_agree_third > log_disagree_third) ? log_agree_third - log_disagree_third : 11'd0;
       end
 
       constant_term <= term_next;
       constant_subtract <= subtract_next;
-      if (step == 5'd5 || step == 5'd10) begin
+      if (constant_load) begin
         constant_sum <= constant_term;
-      end else begin
+      end else if (constant_add) begin
         constant_sum <= constant_result;
       end
 
-      if (step == 5'd10) begin
+      // ratio = lambda * 2839 * count / (16 * bin total): shift and add,
+      // then restoring division
+      if (step == 6'd1) begin
+        work <= {27'd0, wide_sum[13:0]};
+      end else if (multiplying) begin
+        work <= {1'b0, wide_sum, work[13:1]};
+      end else if (step == 6'd26) begin
+        quotient_overflow <= fits;
+      end else if (dividing) begin
+        work <= {fits ? wide_sum[23:0] : shifted[40:17], shifted[16:1], fits};
+      end
+      if (step == 6'd44) begin
         ratio <= ratio_raw[14:0];
       end
+
       partial <= partial_next;
-      if (step == 5'd12) begin
+      if (step == 6'd46) begin
         product <= 27'(partial);
       end else begin
         product <= product_next;
       end
-      if (step == 5'd16) begin
+      if (step == 6'd32) begin
         if (limit_case == 2'd1) begin
           limit_next <= (constant_sum[21:16] < 6'd32) ? 7'd32 : 7'(constant_sum[21:16]);
         end else begin
           limit_next <= (limit_raised > 8'd127) ? 7'd127 : limit_raised[6:0];
         end
       end
-      if (step == 5'd18) begin
+      if (step == 6'd52) begin
         factor_next <= factor_raw[11:0];
       end
       if (step == COMPUTE_LAST) begin
