@@ -171,7 +171,10 @@ decoder's buffer size, and stops it by a write with STOP set. Credits
 returned while the link is stopped are dropped. After a reset of either end
 of the link, software writes ``CREDIT`` with STOP set, waits until the
 decoder's buffer has drained and eight cycles have passed, and then loads
-the buffer size (the DMAP interface, section Register map).
+the buffer size (the DMAP interface, section Register map). A core reset
+restarts the tags, so before software loads the credit count after a core
+reset, the decoder must have dropped the feedback of every record sent
+before the reset.
 
 The decoder returns hard decisions only for a recorded code block whose CRC
 passed. They must be the transmitted bits, scrambled as they were sent, so

@@ -82,11 +82,15 @@ hd_tag         in    4      the record's tag, as given on llr_rec_tag
 ============== ===== ====== =====================================================
 
 Transfer as on the detector stream. ``hd_ready`` comes from a register and
-is low during the counter sweep after a core reset, while the record's pair
-of banks is being updated, while the statistics unit is busy with earlier
-decisions, and while the core domain is in reset and for one cycle after.
-Only blocks whose CRC passed are returned, as the transmitted (scrambled)
-bits.
+is low during the counter sweep after a core reset, and while the core
+domain is in reset and for one cycle after. Otherwise ``hd_ready`` is high
+while the one-beat capture register is empty. A taken beat waits there
+until earlier decisions are counted and its record's pair is not being
+updated, and its record stays CLOSED meanwhile. A taken beat is counted
+within 70 cycles of its transfer, apart from that wait for the update
+engine, and apart from the headers still to be read of a record whose
+feedback ended before its last entry (up to two cycles a header). Only
+blocks whose CRC passed are returned, as the transmitted (scrambled) bits.
 
 AXI4-Lite (cfg_clk)
 ~~~~~~~~~~~~~~~~~~~
@@ -115,22 +119,28 @@ address       name           access  dom  contents
 0x000         ID             RO      cfg  0x444D4150
 0x004         VERSION        RO      cfg  [7:0] SCALE_W, [15:8] 1
 0x008         CONTROL        RW      core [0] UPDATE_EN (reset 1), [1] RECORD_EN (reset 1),
-                                          [2] HOLD (reset 0)
+                                          [2] HOLD (reset 0). HOLD holds back an update that
+                                          has not started; one that has started runs to its
+                                          end. UPDATE_EN is read as each table entry is
+                                          written.
 0x00C         CREDIT         RW      core write: [31] STOP; if STOP is 0, [9:0] is loaded
                                           as the credit count and the link starts; if 1
-                                          the link stops and the count is kept.
+                                          the link stops and the count is kept. Bytes without
+                                          a strobe take the value that CREDIT reads.
                                           read: [9:0] count, [31] link stopped
 0x010         STATUS         RO      core [7:0] state of buffer b in bits 2b+1:2b,
                                           [8] update busy (also while HOLD holds one back),
                                           [9] counter sweep busy,
                                           [10] slot parity, [31:16] tags of buffer b in
-                                          bits 4b+19:4b+16
+                                          bits 4b+19:4b+16, 0 for a buffer not used since
+                                          reset
 0x014         FRAME_ERR      RO      core orphan data beats
 0x018         REC_SKIP       RO      core slots not recorded for want of a buffer
 0x01C         REC_SHORT      RO      core records made short
 0x020         FB_UNMATCHED   RO      core feedback beats that named no record
 0x024         FB_OVERRUN     RO      core feedback beats past a record's end
-0x028         UPDATES        RO      core table entries changed by the update engine
+0x028         UPDATES        RO      core table writes by the update engine, including one
+                                          lost to a register write in the same cycle
 0x100 + 4 ctx TABLE[ctx]     RW      core [11:0] factor C, [22:16] clip limit LIM,
                                           ctx = 16 carrier + layer, 0 to 31
 0x800 + ...   COUNT          RO      core counter banks: address
@@ -138,8 +148,8 @@ address       name           access  dom  contents
                                           [15:0] bin 2 half, [31:16] bin 2 half + 1
 ============= ============== ======= ==== ==================================================
 
-The status counters are 16 bits, saturate at 65535, and are cleared by a
-core reset. Buffer states are coded FREE 0, WRITING 1, CLOSED 2, COUNTING 3.
+Bits not listed read as zero and are ignored on write. The status counters
+are 16 bits, saturate at 65535, and are cleared by a core reset. Buffer states are coded FREE 0, WRITING 1, CLOSED 2, COUNTING 3.
 
 Where requests meet
 -------------------
@@ -158,13 +168,19 @@ write and read of one register at once       the order is free; the read returns
                                              new value, never a mixture of the two within a byte
 feedback and the record being written        feedback for a WRITING record names no closed
                                              record and is dropped (FB_UNMATCHED)
-counting and update on one pair              feedback for that pair waits with hd_ready low until
-                                             the update engine is idle (at most UPDATE_BOUND
-                                             cycles after the end of counting)
+counting and update on one pair              the first beat of that record is taken and held, and
+                                             hd_ready then stays low until the update engine is
+                                             idle (at most UPDATE_BOUND cycles after the end of
+                                             counting)
 COUNT read and counting on that bank         the order is free; the read returns the count
                                              before or after any increment in flight
 credits returned while the link is stopped   dropped
 credit pulse and CREDIT write in one cycle   the write is applied; that pulse is dropped
+CREDIT write with STOP clear, and a data     the count takes the written value, and the beat does
+beat in the same cycle                       not reduce it
+a new record chooses the buffer of a CLOSED  the new record takes the buffer, and that feedback
+record whose first feedback beat is taken    counts in FB_UNMATCHED
+but not yet counted
 core reset during an AXI4-Lite access to a   the access ends with SLVERR
 core register
 cfg reset during an AXI4-Lite access         no response; a write performed at most once
