@@ -233,6 +233,9 @@ module dmap_update
   logic [2:0]  slot_match;
   logic [16:0] word_bin1;
   logic [18:0] word_bin2;
+  logic        scan_adding;
+  logic [16:0] word_bin1_q;
+  logic [18:0] word_bin2_q;
   logic        scan_clk;
 
   always_comb begin
@@ -240,7 +243,7 @@ module dmap_update
     upd_mem_req = computing && scan_issued != scan_words;
     upd_mem_buf = record_buf;
     upd_mem_addr = 8'd239 - 8'(scan_issued);
-    scan_done = scan_returned == scan_words && !scan_inflight;
+    scan_done = scan_returned == scan_words && !scan_inflight && !scan_adding;
     for (int s = 0; s < 3; s++) begin
       slot_match[s] = 6'(3 * scan_returned + 5'(s)) < record_headers && mem_data[42 * s + 36 +: 4] == layer;
     end
@@ -263,6 +266,7 @@ module dmap_update
       scan_issued <= 5'd0;
       scan_returned <= 5'd0;
       scan_inflight <= 1'b0;
+      scan_adding <= 1'b0;
       scan_bin1 <= 17'd0;
       scan_bin2 <= 19'd0;
     end else begin
@@ -270,10 +274,17 @@ module dmap_update
       if (upd_mem_req && upd_mem_grant) begin
         scan_issued <= scan_issued + 5'd1;
       end
+      // the word's matching slots are summed in one cycle and added to the
+      // layer's sums in the next, to keep the adders off the ram's output
+      scan_adding <= scan_inflight;
       if (scan_inflight) begin
         scan_returned <= scan_returned + 5'd1;
-        scan_bin1 <= scan_bin1 + word_bin1;
-        scan_bin2 <= scan_bin2 + word_bin2;
+        word_bin1_q <= word_bin1;
+        word_bin2_q <= word_bin2;
+      end
+      if (scan_adding) begin
+        scan_bin1 <= scan_bin1 + word_bin1_q;
+        scan_bin2 <= scan_bin2 + word_bin2_q;
       end
     end
   end
