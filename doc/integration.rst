@@ -336,16 +336,20 @@ NOR2, an AOI21, an XOR2, a delay cell and one flop. All are LVT.
 - Every gate input and each flop's data input is on the cluster's tie net;
   gate outputs are open. Gates and ties are dont_touch in the database.
 - Spare flops are clocked from the clock tree (``core_clk``; ``cfg_clk`` in
-  the four clusters at the AXI4-Lite pins) through a clock gate for each
-  grid row (``spare_gate_r0`` to ``spare_gate_r7``, ``spare_gate_cfg``),
-  and sit on the scan chains with the gates' enable flops
-  (``spare_gate_*_en``), so the chain lengths in the scan test count them.
-  Each gate's enable comes from its enable flop, whose data input is tied
-  high by the tie cell ``spare_gate_*_hi`` (net ``spare_gate_*_high``):
-  the gate is shut from the first clock edge in function and opened by
-  ``scan_en`` for shift, so the spare flops cost no clock power in
-  function. A fix that uses a spare flop moves its row
-  gate's ``ENA`` onto the net ``spare_gate_rN_high``, a metal-only change.
+  the four clusters at the AXI4-Lite pins) through clock gates that each
+  serve a few neighbouring clusters, two grid columns of a band of two grid
+  rows: 27 gates, ``spare_gate_b0_0`` to ``spare_gate_b3_6`` and
+  ``spare_gate_cfg_0``, ``spare_gate_cfg_1``, of 2 to 12 flops each. The
+  spare flops sit on the scan chains with the enable flops
+  (``spare_gate_*_en``, one for each band and one for the register
+  clusters), so the chain lengths in the scan test count them. The gates of a band share its enable flop, whose
+  data input is tied high by the tie cell ``spare_gate_*_hi`` (net
+  ``spare_gate_*_high``): the gates are shut from the first clock edge in
+  function and opened by ``scan_en`` for shift, so the spare flops cost no
+  clock power in function. A fix that uses a spare flop moves the ``ENA``
+  of that flop's gate onto its band's net ``spare_gate_bN_high``, a
+  metal-only change that opens that gate alone; ``make spare-report``
+  lists each gate with its flop count.
 - A fix: write a description ``eco/NAME.eco`` (each connection made or
   broken, each spare used with its reason), run ``make eco-metal
   ECO_NAME=NAME`` on the signed-off build and then ``make eco-signoff``

@@ -761,9 +761,9 @@ A full cluster is 18 cells, a small one 9. On release 1.1's placement
 full (31 control, 4 register) and 59 small: 1,161 cells, 152.2 um2, about
 1.2% of the standard cells and of their area, 129 of them flops; the
 largest distance from a standard cell to a cluster centre was 13.9 um.
-The clock gates of the spare flops (below) add three cells a row and
-one for the register clusters: 27 cells. The release figures are in the
-run records and the README.
+The clock gates of the spare flops (below) add 37 cells: 27 gates, and an
+enable flop and a tie for each of the four bands and for the register
+clusters. The release figures are in the run records and the README.
 
 Flavour. All spares are LVT, the flavour of the block's flops and clock
 buffers and the middle of the three that the flow uses: a metal fix cannot
@@ -784,36 +784,68 @@ straight from the clock root, and its idle power rose from 14.30% to
 15.49% of full load (limit 15%): the spare flops' own clock pins took
 0.157 mW and the tree buffers that served only them another 0.148 mW of
 the 4.98 mW idle standard-cell power (power run "idle" of run "Release 1.2
-and 1.2.1", per instance). So each row of the grid has one clock gate
-(``spare_gate_r0`` to ``spare_gate_r7``, ``spare_gate_cfg`` for the
-register clusters on ``cfg_clk``), an ``ICGx1`` like the block's own gates,
-placed at the row's cluster nearest the core's middle column, with its
-clock pin on the clock root and ``scan_en`` on its scan enable. Its enable
-comes from an enable flop (``spare_gate_*_en``, a scan flop on the clock
-root) whose data input is tied high by its own tie cell (``*_hi``): from the
-first clock edge on its output is low and the gate is shut, so in function
-the gated branch does not toggle. The timer sees a live enable, not a
-constant, so the spare flops are clocked and timed in every mode as the
-block's other gated registers are; the scan enable opens the gates for
-shift. Gates, enable flops and spare flops are left free for the tree
-builder, which builds a branch under each gate. The tree stage restitches
-the chains in tree order and puts the spare flops and enable flops on them
+and 1.2.1", per instance). So the spare flops sit behind clock gates,
+``ICGx1`` cells like the block's own, each with its clock pin on the clock
+root and ``scan_en`` on its scan enable.
+
+A gate serves a few neighbouring clusters, so that the tree builder gives
+its flops short, dense leaves. The grid rows pair into four bands (rows 0
+and 1, 2 and 3, 4 and 5, 6 and 7). Within a band, taken from west to
+east, a gate serves every cluster that lies within 21 um east of its
+first: the clusters of two grid columns and, over the control units, the
+corner clusters between them. The register clusters on ``cfg_clk`` have
+gates of their own. A gate stands at the centre of its flops. The grid
+gives 27 gates of 2 to 12 flops each: ``spare_gate_b0_0`` to
+``spare_gate_b3_6`` on ``core_clk`` (six a band, seven in band 3) and
+``spare_gate_cfg_0`` and ``spare_gate_cfg_1``. The clusters of one gate
+lie within 20.6 um of each other from west to east and 28.2 um from south
+to north (28.4 um between its placed flops), inside the tree stage's gate
+span (``CLOCK_GATE_SPAN``, 30 um), so the tree stage neither splits a
+spare gate nor moves it far.
+
+The first gated design had one gate for each grid row, at the row's
+middle. Its branches were sparse: a row's gate drove up to 29 spare flops
+across the core, the tree builder gave them leaves of 3 to 15 flops
+spanning up to 123 um, and one spare flop's clock-pin slew was 71.2 ps at
+TT against 60 in the trial of run "Release 1.2 and 1.2.1, second attempt".
+With a gate for a few clusters, a trial up to the tree stage (placement
+estimate) gave 54 spare leaf nets of 1 to 6 flops, whose driver and flops
+span at most 30.1 um (width and height of their box), and a worst spare
+clock-pin slew of 13.8 ps at TT and 18.6 ps at SS, against 51.3 ps and
+56.0 ps for the block's other flops. The tree builder puts a buffer and
+two leaf buffers under each gate (81 ``BUFx12``, 18.9 um2), shut with it.
+
+The gates of a band share one enable flop (``spare_gate_bN_en``, or
+``spare_gate_cfg_en`` for the register clusters), a scan flop on the clock
+root that stands at the band's gate nearest the core's middle column, and
+a tie cell (``spare_gate_bN_hi``) that holds the enable flop's data input
+high: from the first clock edge on its output is low and the gates are
+shut, so in function the gated branches do not toggle. The enable net
+crosses the band; it is data, and placement buffers it like any long net
+(four buffers in each band on ``core_clk`` in the trial). The timer sees a
+live enable, not a constant, so the spare flops are clocked and timed in
+every mode as the block's other gated registers are; the scan enable opens
+the gates for shift. The clock pin of each gate (2.2 fF, more than four
+times a flop's) toggles in idle, as an enable flop's does. Against a gate
+for each row, the 18 more gates and 4 fewer enable flops cost an estimated
+0.02 to 0.035 mW of idle power, 0.06 to 0.11 points of the limit, from the
+cells' data; no power run has measured it yet.
+
+Gates, enable flops and spare flops are left free for the tree builder,
+which builds a branch under each gate. The tree stage restitches the
+chains in tree order and puts the spare flops and enable flops on them
 with the rest: full scan stays full (every flop but the reset
 synchronizers on a chain), and a spare flop that a later fix puts to use
-is scanned without restitching. A fix that uses a spare flop moves its
-row's gate enable from the enable flop onto the gate's tie-high net
-(``spare_gate_rN_high``; the tie cell is ``spare_gate_rN_hi``), a
-metal-only change that opens the row's gate. Behind a shut gate a spare
-flop holds a value that no start state fixes, so sign-off's equivalence
-check compares with the gates held open (``[[inserted]]`` in
-``signoff/dmap_common.toml``), where each spare flop takes its tied data
-input; spare flops reach no output in function either way. The gated
-branches are sparse (leaves of 3 to 15 spare flops spanning up to
-123 um), and one spare flop's clock-pin slew was 71.2 ps at TT against
-60 in the trial of run "Release 1.2 and 1.2.1, second attempt": open.
-Nets and cells have names of
-their own (``*_high``, ``*_enable`` against ``*_hi``, ``*_en``), since a
-netlist cannot hold a wire and a cell of one name.
+is scanned without restitching. A fix that uses a spare flop moves the
+enable of that flop's gate from the enable net onto the band's tie-high
+net (``spare_gate_bN_high``), a metal-only change that opens that gate
+alone. Behind a shut gate a spare flop holds a value that no start state
+fixes, so sign-off's equivalence check compares with the gates held open
+(``[[inserted]]`` in ``signoff/dmap_common.toml``), where each spare flop
+takes its tied data input; spare flops reach no output in function
+either way. Nets and cells have names of their own (``*_high``,
+``*_enable`` against ``*_hi``, ``*_en``), since a netlist cannot hold a
+wire and a cell of one name.
 
 Check. ``make spare-report`` (on the placed database in continuous
 integration, on the final one in ``make signoff``) prints the count, the
@@ -822,10 +854,13 @@ nearest cluster, and fails on a missing cluster, a cell of the wrong kind,
 a lost dont_touch, an unused spare whose input is off its tie net or whose
 output drives anything but a scan chain, a spare flop not clocked from a
 clock port through a spare clock gate, a spare gate whose enable is not
-its enable flop's output (or, with ``--used``, its tie-high net) or whose
-enable flop's data input is off its tie-high cell, or a distance over
-15 um. ``make spare-report-demo`` removes
-one cluster from the placed database and must see the report fail.
+its band's enable flop's output through buffers at most (or, with
+``--used``, the band's tie-high net), an enable flop whose data input is
+off its tie-high cell, a gate whose flops spread over more than 30 um
+from west to east or from south to north, or a distance over 15 um.
+``make spare-report-demo`` removes one cluster from the placed database,
+opens one gate and moves one spare flop onto a far gate of its band, and
+must see the report fail each time.
 
 Metal-only ECO
 ~~~~~~~~~~~~~~

@@ -67,8 +67,9 @@ flow-check: flow-place
 	$(MAKE) --no-print-directory spare-report SPARE_DB=$(FLOW_RESULTS)/3_place.odb
 
 # Spare cells against the plan (specification, "Spare cells"): count, mix,
-# ties, dont_touch and the largest distance from a standard cell to a
-# cluster. Release 1.2.1 uses some of them: SPARE_FLAGS=--used lists those.
+# ties, dont_touch, the clock gates and the largest distance from a
+# standard cell to a cluster. Release 1.2.1 uses some of them:
+# SPARE_FLAGS=--used lists those.
 SPARE_DB ?= $(FLOW_RESULTS)/6_final.odb
 SPARE_FLAGS ?=
 SPARE_REPORT ?= $(FLOW_REPORTS)/dmap_spares.txt
@@ -81,7 +82,8 @@ spare-report:
 
 # A database with one cluster removed must fail the spare report, on the
 # gap and on the distance, by its own lines and not by a crash; so must one
-# with a spare clock gate opened.
+# with a spare clock gate opened, and one with a spare flop moved onto a
+# far gate of its band.
 spare-report-demo: flow-place
 	$(PYTHON_ODB) $(DMAP_ROOT)/scripts/spare_spoil.py $(FLOW_RESULTS)/3_place.odb \
 	  $(FLOW_WORK)/spare_spoiled.odb spare_040
@@ -91,11 +93,17 @@ spare-report-demo: flow-place
 	grep -q '^FAIL cluster spare_040 missing' $(FLOW_WORK)/spare_spoiled.txt
 	grep -q '^FAIL distance' $(FLOW_WORK)/spare_spoiled.txt
 	$(PYTHON_ODB) $(DMAP_ROOT)/scripts/spare_spoil.py $(FLOW_RESULTS)/3_place.odb \
-	  $(FLOW_WORK)/spare_spoiled.odb spare_gate_r3
+	  $(FLOW_WORK)/spare_spoiled.odb spare_gate_b1_3
 	! $(PYTHON_ODB) $(DMAP_ROOT)/scripts/spare_report.py $(FLOW_WORK)/spare_spoiled.odb \
 	  > $(FLOW_WORK)/spare_spoiled.txt 2>&1
 	grep '^FAIL' $(FLOW_WORK)/spare_spoiled.txt
-	grep -q '^FAIL spare_gate_r3: enable not from spare_gate_r3_en/QN' $(FLOW_WORK)/spare_spoiled.txt
+	grep -q '^FAIL spare_gate_b1_3: enable not from spare_gate_b1_en/QN' $(FLOW_WORK)/spare_spoiled.txt
+	$(PYTHON_ODB) $(DMAP_ROOT)/scripts/spare_spoil.py $(FLOW_RESULTS)/3_place.odb \
+	  $(FLOW_WORK)/spare_spoiled.odb spare_010_flop_0
+	! $(PYTHON_ODB) $(DMAP_ROOT)/scripts/spare_report.py $(FLOW_WORK)/spare_spoiled.odb \
+	  > $(FLOW_WORK)/spare_spoiled.txt 2>&1
+	grep '^FAIL' $(FLOW_WORK)/spare_spoiled.txt
+	grep -q '^FAIL spare_gate_b0_0: its flops spread over' $(FLOW_WORK)/spare_spoiled.txt
 	rm -f $(FLOW_WORK)/spare_spoiled.odb $(FLOW_WORK)/spare_spoiled.txt
 
 flow-report: flow-place

@@ -3,20 +3,19 @@
 # the control units hold the full mix and stand twice as dense, clusters
 # over the lanes a small mix. Every gate input is tied low by the
 # cluster's own tie cell and every output is left open; gates and ties are
-# dont_touch. Spare flops are scan flops on the scan chains, clocked from
-# the clock root through a clock gate for each row of the grid (one more for
-# the register clusters on cfg_clk). The gate's enable comes from a flop
-# whose data input is tied high: once the block is clocked, the gates stay
-# shut in function and the spare flops cost no clock power; the scan enable
-# opens them for shift. Gates and their flops are left free for the tree
-# builder, and the tree stage puts all spare flops on the scan chains
+# dont_touch. Spare flops are scan flops, clocked from the clock root
+# through clock gates that each serve a few neighbouring clusters, and
+# shut in function by an enable flop for each band of two grid rows (one
+# more for the register clusters on cfg_clk); the scan enable opens them
+# for shift. Gates and their flops are left free for the tree builder, and
+# the tree stage puts all spare flops on the scan chains
 # (flow/scan_order.tcl).
 #
 # The flow sources this hook inside a procedure, so the macro outlines that
 # the procedures below share are global.
 #
-# The clusters are listed in results/spares.txt, which
-# scripts/spare_report.py reads back on the final database.
+# The clusters and gates are listed in results/spares.txt;
+# scripts/spare_report.py checks them on the database.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -155,21 +154,21 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 
 set ::spare_cells {}
 set listing [open $::env(RESULTS_DIR)/spares.txt w]
-puts $listing "# written by flow/spares.tcl: cluster kind x_um y_um cells"
+puts $listing "# written by flow/spares.tcl: name kind x_um y_um cells (gate: flops; enable: gates)"
 set index 0
 set total 0
 set area 0
-# spare flops by clock gate: gate name -> flops; a gate's place and tie
-set gated [dict create]
-set gate_sites [dict create]
+# clusters by band of two grid rows: x y low clock flops
+set bands [dict create]
 foreach point $points {
   lassign $point kind x y row
   set prefix [format "spare_%03d" $index]
-  set gate [expr {$kind eq "register" ? "spare_gate_cfg" : "spare_gate_r$row"}]
+  set band [expr {$kind eq "register" ? "cfg" : "b[expr {$row / 2}]"}]
   set tie [odb::dbInst_create $block [$db findMaster $tie_cell$flavour] ${prefix}_tie]
   set low [odb::dbNet_create $block ${prefix}_lo]
   [$tie findITerm L] connect $low
   set cells [list $tie]
+  set flops {}
   foreach {function cell count} [expr {$kind eq "lane" ? $small_mix : $full_mix}] {
     set master [$db findMaster $cell$flavour]
     if {$master eq "NULL"} {
@@ -182,7 +181,7 @@ foreach point $points {
           continue
         }
         switch -- [[$iterm getMTerm] getName] {
-          CLK { dict lappend gated $gate $iterm }
+          CLK { lappend flops $iterm }
           SE { $iterm connect $scan_enable }
           default { $iterm connect $low }
         }
@@ -196,57 +195,107 @@ foreach point $points {
     lappend ::spare_cells $inst
     set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
   }
-  # the gate stands at its row's cluster nearest the core's middle column
-  set distance [expr {abs($x - ([$core xMin] + [$core xMax]) / 2)}]
-  if {![dict exists $gate_sites $gate] || $distance < [lindex [dict get $gate_sites $gate] 0]} {
-    dict set gate_sites $gate [list $distance $x $y $low [dict get $clock_nets $kind]]
-  }
+  dict lappend bands $band [list $x $y $low [dict get $clock_nets $kind] $flops]
   puts $listing [format "%s %s %.3f %.3f %d" $prefix $kind [expr {double($x) / $dbu}] \
     [expr {double($y) / $dbu}] [llength $cells]]
   incr total [llength $cells]
   incr index
 }
 
-# A clock gate for each row: CLK on the clock root, scan enable on SE, and
-# on ENA the output of its enable flop, a scan flop whose data input is tied
-# high, so that its QN is low from the first clock edge on. The timer sees a
-# live enable and times the gated flops in every mode; a metal fix that puts
-# a spare flop to use moves ENA onto the gate's tie-high net.
+# A gate serves the clusters of its band that lie within 21 um east of the
+# westernmost, so two grid columns (pitch 20.4 um) and, over the control
+# units, the corner clusters between them. Its flops then stay within the
+# tree stage's gate span (30 um) and get short, dense leaves; a gate for a
+# whole row got leaves of a few flops over up to 123 um, too slow at the
+# clock pin. The gates of a band share one enable flop and its tie, since
+# an enable is data and may be slow.
+set gate_width [expr {round(21 * $dbu)}]
+set gates {}
+foreach band [lsort [dict keys $bands]] {
+  set group {}
+  foreach cluster [lsort -integer -index 0 [dict get $bands $band]] {
+    if {[llength $group] > 0 && [lindex $cluster 0] - [lindex $group 0 0] > $gate_width} {
+      lappend gates [list $band $group]
+      set group {}
+    }
+    lappend group $cluster
+  }
+  lappend gates [list $band $group]
+}
+
 set gate_master [$db findMaster ICGx1_ASAP7_75t_R]
 set hi_master [$db findMaster TIEHIx1$flavour]
 set flop_master [$db findMaster SDFHx1$flavour]
-foreach gate [lsort [dict keys $gated]] {
-  lassign [dict get $gate_sites $gate] distance x y low root
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set gate_count [dict create]
+set enable_sites [dict create]
+foreach entry $gates {
+  lassign $entry band group
+  dict incr gate_count $band
+  set gate spare_gate_${band}_[expr {[dict get $gate_count $band] - 1}]
+  set flops {}
+  set sum_x 0
+  set sum_y 0
+  foreach cluster $group {
+    lassign $cluster x y low root cluster_flops
+    foreach iterm $cluster_flops {
+      lappend flops $iterm
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  set x [expr {$sum_x / [llength $flops]}]
+  set y [expr {$sum_y / [llength $flops]}]
   set icg [odb::dbInst_create $block $gate_master $gate]
-  set hi [odb::dbInst_create $block $hi_master ${gate}_hi]
-  set enable [odb::dbInst_create $block $flop_master ${gate}_en]
+  set gclk [odb::dbNet_create $block ${gate}_gclk]
+  [$icg findITerm CLK] connect $root
+  [$icg findITerm SE] connect $scan_enable
+  [$icg findITerm GCLK] connect $gclk
+  foreach iterm $flops {
+    $iterm connect $gclk
+  }
+  $icg setLocation [expr {$x - [$gate_master getWidth] / 2}] $y
+  $icg setPlacementStatus PLACED
+  lappend ::spare_cells $icg
+  set area [expr {$area + [$gate_master getWidth] * [$gate_master getHeight]}]
+  puts $listing [format "%s gate %.3f %.3f %d" $gate [expr {double($x) / $dbu}] \
+    [expr {double($y) / $dbu}] [llength $flops]]
+  incr total
+  dict lappend enable_sites $band [list [expr {abs($x - $middle)}] $x $y $low $root $icg]
+}
+
+# The enable flop of a band is a scan flop whose data input is tied high,
+# so its QN is low from the first clock edge on; it stands at the band's
+# gate nearest the core's middle column. The timer sees a live enable and
+# times the gated flops in every mode. A metal fix that puts a spare flop
+# to use moves its gate's ENA onto the band's tie-high net.
+foreach band [lsort [dict keys $enable_sites]] {
+  set sites [dict get $enable_sites $band]
+  lassign [lindex [lsort -real -index 0 $sites] 0] distance x y low root
+  set hi [odb::dbInst_create $block $hi_master spare_gate_${band}_hi]
+  set enable [odb::dbInst_create $block $flop_master spare_gate_${band}_en]
   # net names differ from every instance name: a netlist cannot hold a
   # wire and a cell of one name
-  set hi_net [odb::dbNet_create $block ${gate}_high]
-  set enable_net [odb::dbNet_create $block ${gate}_enable]
-  set gclk [odb::dbNet_create $block ${gate}_gclk]
+  set hi_net [odb::dbNet_create $block spare_gate_${band}_high]
+  set enable_net [odb::dbNet_create $block spare_gate_${band}_enable]
   [$hi findITerm H] connect $hi_net
   [$enable findITerm CLK] connect $root
   [$enable findITerm D] connect $hi_net
   [$enable findITerm SE] connect $scan_enable
   [$enable findITerm SI] connect $low
   [$enable findITerm QN] connect $enable_net
-  [$icg findITerm CLK] connect $root
-  [$icg findITerm ENA] connect $enable_net
-  [$icg findITerm SE] connect $scan_enable
-  [$icg findITerm GCLK] connect $gclk
-  foreach iterm [dict get $gated $gate] {
-    $iterm connect $gclk
+  foreach site $sites {
+    [[lindex $site 5] findITerm ENA] connect $enable_net
   }
-  foreach inst [list $hi $enable $icg] {
+  foreach inst [list $hi $enable] {
     $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
     $inst setPlacementStatus PLACED
     lappend ::spare_cells $inst
     set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
   }
-  puts $listing [format "%s gate %.3f %.3f %d" $gate [expr {double($x) / $dbu}] \
-    [expr {double($y) / $dbu}] [llength [dict get $gated $gate]]]
-  incr total 3
+  puts $listing [format "spare_gate_%s_en enable %.3f %.3f %d" $band [expr {double($x) / $dbu}] \
+    [expr {double($y) / $dbu}] [llength $sites]]
+  incr total 2
 }
 close $listing
 
@@ -265,4 +314,4 @@ foreach inst $::spare_cells {
   }
 }
 utl::info FLW 946 [format "spares: %d clusters, %d clock gates, %d cells, %.1f um2" $index \
-  [dict size $gated] $total [expr {double($area) / $dbu / $dbu}]]
+  [llength $gates] $total [expr {double($area) / $dbu / $dbu}]]

@@ -1,7 +1,7 @@
 """Spare cells of a placed or final database, against the plan
 (specification, "Spare cells").
 
-    openroad -python -no_splash -exit scripts/spare_report.py DB [--limit UM] [--used]
+    openroad -python -no_splash -exit scripts/spare_report.py DB [--limit UM] [--span UM] [--used]
 
 Reads the clusters from the cells named spare_NNN_*, and prints their
 count, mix and area and the largest distance from a standard cell to the
@@ -11,11 +11,13 @@ a gate or tie has lost
 dont_touch, an unused spare's input is not on its cluster's tie net or its
 output drives anything but a scan chain, a spare flop is not clocked from
 a clock port through one of the spare clock gates, a spare clock gate is
-not shut by its enable flop (data input on its tie-high cell, QN on the
-gate's enable), or a standard cell lies farther than the limit from every
-cluster. With --used, a spare whose inputs were moved onto signal nets
-(by a metal ECO), or a gate whose enable was moved onto its tie-high net,
-is listed as used and not failed.
+not shut by its band's enable flop (data input on the band's tie-high
+cell, QN on the gate's enable, through buffers at most), the flops of a
+spare clock gate spread wider than the span, or a standard cell lies
+farther than the limit from every cluster. With --used, a spare whose
+inputs were moved onto signal nets (by a metal ECO), or a gate whose
+enable was moved onto its band's tie-high net, is listed as used and not
+failed.
 """
 
 import argparse
@@ -35,7 +37,7 @@ CELLS = {"inv": "INVx2", "buf": "BUFx2", "bufp": "BUFx4f", "nand2": "NAND2x1", "
          "aoi21": "AOI21x1", "oai21": "OAI21x1", "aoi22": "AOI22x1", "oai22": "OAI22x1",
          "xor2": "XOR2x1", "xnor2": "XNOR2x1", "hb4": "HB4xp67", "flop": "SDFHx1", "tie": "TIELOx1"}
 NAME = re.compile(r"^spare_(\d{3})_([a-z0-9]+?)(?:_(\d+))?$")
-GATE = re.compile(r"^spare_gate_(r\d+|cfg)(?:_(en|hi))?$")
+GATE = re.compile(r"^spare_gate_(b\d+|cfg)_(\d+|en|hi)$")
 PHYSICAL = ("TAPCELL", "FILLER", "FILLERx", "DECAP")
 
 
@@ -98,6 +100,22 @@ def clock_port_like(net):
     return None
 
 
+def source_net(net):
+    """The net behind a net, back through buffers and delay cells (an enable net's repair)."""
+    for _ in range(40):
+        driver = None
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                driver = iterm.getInst()
+        if driver is None or not driver.getMaster().getName().startswith(("BUF", "HB")):
+            return net
+        iterm = driver.findITerm("A")
+        if iterm is None or iterm.getNet() is None:
+            return net
+        net = iterm.getNet()
+    return net
+
+
 def chain_loads(net, depth=0):
     """Loads of a net, seen through single-input buffers and delay cells."""
     loads = [bterm.getName() for bterm in net.getBTerms()]
@@ -118,6 +136,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database")
     parser.add_argument("--limit", type=float, default=15.0, help="largest distance to a cluster, um")
+    parser.add_argument("--span", type=float, default=30.0,
+                        help="largest spread of one gate's flops in x or in y, um")
     parser.add_argument("--used", action="store_true", help="spares used by an ECO are listed, not failed")
     args = parser.parse_args()
 
@@ -128,13 +148,17 @@ def main():
     failures = []
 
     clusters = collections.defaultdict(list)
-    gates = collections.defaultdict(dict)
+    enables = collections.defaultdict(dict)
+    gates = collections.defaultdict(list)
     others = []
     for inst in block.getInsts():
         name = inst.getName()
         match = GATE.match(name)
         if match:
-            gates[match.group(1)][match.group(2) or "gate"] = inst
+            if match.group(2).isdigit():
+                gates[match.group(1)].append(inst)
+            else:
+                enables[match.group(1)][match.group(2)] = inst
             continue
         match = NAME.match(name)
         if match:
@@ -154,7 +178,7 @@ def main():
         failures.append(f"cluster spare_{missing:03d} missing (numbering has a gap)")
 
     mix = collections.Counter()
-    gated = collections.Counter()
+    gated = collections.defaultdict(list)
     area = 0.0
     kinds = collections.Counter()
     centres = []
@@ -204,7 +228,7 @@ def main():
                     failures.append(f"{inst.getName()}: clock not through a spare clock gate "
                                     f"({gate.getName() if gate else None})")
                 else:
-                    gated[gate.getName()] += 1
+                    gated[gate.getName()].append(inst)
                 # the scan output feeds the chain: through buffers and delay
                 # cells to the next scan input or a scan_out port
                 functional = [load for iterm in driven for load in chain_loads(iterm.getNet())
@@ -219,46 +243,69 @@ def main():
                                     f"or drives a signal")
         centres.append((index, sum(xs) / len(xs), sum(ys) / len(ys)))
 
-    # clock gates of the spare flops: each shut by its enable flop
-    cells = {"gate": "ICGx1", "en": "SDFHx1", "hi": "TIEHIx1"}
-    for row, parts in sorted(gates.items()):
-        name = f"spare_gate_{row}"
-        if set(parts) != set(cells):
-            failures.append(f"{name}: has {sorted(parts)}, not a gate, its enable flop and its tie")
+    # clock gates of the spare flops: each shut by its band's enable flop
+    def check_cell(inst, cell):
+        nonlocal area
+        master = inst.getMaster()
+        mix[master.getName()] += 1
+        area += master.getWidth() * master.getHeight() / dbu / dbu
+        if not master.getName().startswith(cell + "_ASAP7_75t_"):
+            failures.append(f"{inst.getName()} is a {master.getName()}, not a {cell}")
+        if not inst.isPlaced():
+            failures.append(f"{inst.getName()} is not placed")
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None:
+                failures.append(f"{inst.getName()}/{iterm.getMTerm().getName()} is on no supply net")
+
+    def check_clock(inst):
+        net = inst.findITerm("CLK").getNet()
+        port = clock_port(net) if net else None
+        if port not in ("core_clk", "cfg_clk"):
+            failures.append(f"{inst.getName()}: clock not from a clock port ({port})")
+
+    widest = (0.0, None)
+    for band in sorted(set(gates) | set(enables)):
+        parts = enables[band]
+        if set(parts) != {"en", "hi"} or not gates[band]:
+            failures.append(f"band {band}: has {sorted(parts)} and {len(gates[band])} gates, "
+                            f"not gates, an enable flop and its tie")
             continue
-        for part, inst in parts.items():
-            master = inst.getMaster()
-            mix[master.getName()] += 1
-            area += master.getWidth() * master.getHeight() / dbu / dbu
-            if not master.getName().startswith(cells[part] + "_ASAP7_75t_"):
-                failures.append(f"{inst.getName()} is a {master.getName()}, not a {cells[part]}")
-            if not inst.isPlaced():
-                failures.append(f"{inst.getName()} is not placed")
-            for iterm in inst.getITerms():
-                if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None:
-                    failures.append(f"{inst.getName()}/{iterm.getMTerm().getName()} is on no supply net")
-        gate, enable, tie = parts["gate"], parts["en"], parts["hi"]
+        enable, tie = parts["en"], parts["hi"]
+        check_cell(enable, "SDFHx1")
+        check_cell(tie, "TIEHIx1")
+        check_clock(enable)
         if not tie.isDoNotTouch():
             failures.append(f"{tie.getName()} has lost dont_touch")
         hi_net = tie.findITerm("H").getNet()
-        for inst in (gate, enable):
-            net = inst.findITerm("CLK").getNet()
-            port = clock_port(net) if net else None
-            if port not in ("core_clk", "cfg_clk"):
-                failures.append(f"{inst.getName()}: clock not from a clock port ({port})")
         if enable.findITerm("D").getNet() is None or enable.findITerm("D").getNet() != hi_net:
             failures.append(f"{enable.getName()}: data input not on {tie.getName()}")
-        ena = gate.findITerm("ENA").getNet()
-        if ena is not None and ena == hi_net and args.used:
-            used.append(gate.getName())
-        elif ena is None or ena != enable.findITerm("QN").getNet():
-            failures.append(f"{gate.getName()}: enable not from {enable.getName()}/QN, so the gate is "
-                            f"not shut in function")
-        scan_enable = gate.findITerm("SE").getNet()
-        if scan_enable is None or clock_port_like(scan_enable) != "scan_en":
-            failures.append(f"{gate.getName()}: scan enable not on scan_en")
-        if gated[gate.getName()] == 0:
-            failures.append(f"{gate.getName()} clocks no spare flop")
+        enable_net = enable.findITerm("QN").getNet()
+        for gate in gates[band]:
+            check_cell(gate, "ICGx1")
+            check_clock(gate)
+            ena = gate.findITerm("ENA").getNet()
+            source = source_net(ena) if ena is not None else None
+            if source is not None and source == hi_net and args.used:
+                used.append(gate.getName())
+            elif source is None or enable_net is None or source != enable_net:
+                failures.append(f"{gate.getName()}: enable not from {enable.getName()}/QN, so the gate is "
+                                f"not shut in function")
+            scan_enable = gate.findITerm("SE").getNet()
+            if scan_enable is None or clock_port_like(scan_enable) != "scan_en":
+                failures.append(f"{gate.getName()}: scan enable not on scan_en")
+            flops = gated[gate.getName()]
+            if not flops:
+                failures.append(f"{gate.getName()} clocks no spare flop")
+                continue
+            pins = [flop.findITerm("CLK").getAvgXY()[1:] for flop in flops]
+            xs = [x for x, _ in pins]
+            ys = [y for _, y in pins]
+            spread = max(max(xs) - min(xs), max(ys) - min(ys)) / dbu
+            if spread > widest[0]:
+                widest = (spread, gate.getName())
+            if spread > args.span:
+                failures.append(f"{gate.getName()}: its flops spread over {spread:.1f} um, "
+                                f"over {args.span:.1f} um")
     if not gates:
         failures.append("no spare clock gates (no instance named spare_gate_*)")
 
@@ -274,8 +321,13 @@ def main():
           f"{total} cells, {area:.1f} um2; {len(others)} other standard cells")
     for master, count in sorted(mix.items()):
         print(f"  {master:24s} {count:5d}")
-    print(f"spare clock gates: {len(gates)}, spare flops behind them: "
-          + ", ".join(f"{name} {count}" for name, count in sorted(gated.items())))
+    print(f"spare clock gates: {sum(len(band) for band in gates.values())} with "
+          f"{len(enables)} enable flops, {sum(len(flops) for flops in gated.values())} spare flops behind them")
+    for band, members in sorted(gates.items()):
+        print(f"  {band}: " + ", ".join(f"{gate.getName()} {len(gated[gate.getName()])}"
+                                       for gate in sorted(members, key=lambda inst: inst.getName())))
+    if widest[1]:
+        print(f"widest spread of one gate's flops: {widest[0]:.1f} um ({widest[1]}); limit {args.span:.1f}")
     print(f"largest distance from a standard cell to a cluster centre: {worst[0]:.1f} um "
           f"(cell at {worst[1][0]:.1f}, {worst[1][1]:.1f}; cluster spare_{worst[2]:03d}); limit {args.limit:.1f}")
     if used:

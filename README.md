@@ -129,18 +129,22 @@ nothing open at sign-off. These misses and weaknesses stay listed:
   ERROR (8 spare flops undecided; now compared with the spare gates held
   open, which passed `signoff run --only equiv` there); clock-pin slew
   71.2 ps at TT on a spare flop (limit 60), since the gated spare
-  branches are sparse (leaves of 3 to 15 flops spanning up to 123 um):
-  not fixed. Next: denser gated branches (a gate for a few clusters) or
-  ungated spare flops in the control clusters only (below), a clean
+  branches were sparse (leaves of 3 to 15 flops spanning up to 123 um).
+  Now a gate serves a few neighbouring clusters (27 gates; specification,
+  "Spare cells"): on a trial up to the tree stage the worst spare
+  clock-pin slew was 13.8 ps at TT and 18.6 ps at SS (placement
+  estimate), with no sign-off or power run yet. Next: a clean
   `make signoff SIGNOFF_FLAGS=--record`, then the 1.2.1 ECO on it. On that trial base, setup
   at SS (+21.4 ps) and hold at FF (+6.0 ps) already met 1.2.1's aims
   (+10 and +5), so 1.2.1's proving change has to be chosen anew from the
   new base's paths (`eco/release_1_2_1.eco` was written for the first
   attempt's base).
-- Idle power margin: 0.16 points on the trial base. An alternative that
-  no run has tried: spare flops only in the control and register
-  clusters, clocked straight from the tree (70 flops; estimated from the
-  first attempt's per-instance idle power, 14.86%).
+- Idle power margin: 0.16 points on the trial base; the 27 spare gates
+  (9 on that base) take an estimated 0.06 to 0.11 points of it, from the
+  cells' data, not measured. An alternative that no run has tried:
+  spare flops only in the control and register clusters, clocked
+  straight from the tree (70 flops; estimated from the first attempt's
+  per-instance idle power, 14.86%).
 - A metal-only ECO trial (`eco/trial_1_2_hold.eco`: one spare delay
   cell on the trial base's worst hold path) is described in the run
   record; it is not a release.
