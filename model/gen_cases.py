@@ -10,7 +10,7 @@ from cases import (CONTROL, CREDIT, DECERR, FB_OVERRUN, FB_UNMATCHED, FRAME_ERR,
                    TABLE_RESET, UPDATE_BUSY, UPDATES, VERSION, Case, count, table)
 from channel import Channel, block_bits, feedback_words
 from dmap_model import (CLOSED, COUNTING, FREE, UPDATE_BOUND, Descriptor, Dmap, beat_llrs, context,
-                        entry_code, join_beat, threshold_base)
+                        entry_code, join_beat, layer_sums, next_factor, threshold_base)
 from vectors import (aimed_descriptor, edge_plan, pick_factor, pick_limit, sensitive_value, tie_plan,
                      tie_values)
 
@@ -382,6 +382,58 @@ def settle(case, rng, layers):
     case.wait(SETTLE_CYCLES)
 
 
+def closing_sum_record(case, rng, others, carrier, layers, prb, first):
+    model = case.model
+    own = sorted(set(layers))
+    channels = {layer: Channel(gain=1.0, noise=0.08, seed=180 + 16 * carrier + layer)
+                for layer in own}
+    bits = []
+    for h, layer in enumerate(layers[:-1]):
+        bits += case.channel_group(channels[layer], 0.6, layer=layer, carrier=carrier, modulation=1,
+                                   slot=int(h == 0), rec=1, first=0, last=95)
+    bits += case.channel_group(channels[layers[-1]], 0.6, layer=layers[-1], carrier=carrier,
+                               modulation=1, prb=prb, rec=1, first=first, last=95)
+    filler(case, rng, others, slot=1)
+    settle(case, rng, others)
+    buf = model.buffers[model.last_buffer]
+    assert buf.state == CLOSED and [h.layer for h in buf.headers] == list(layers)
+    assert len(layers) % 3 == 1 and first // 4 == 3 * prb - 1
+    assert len(buf.entries) - buf.headers[-1].index == 4 * (4 - first % 4)
+    # the close flushes a part-filled entry word
+    assert 3 * len(buf.entries) % 128
+    case.read_status()
+
+    # counts under HOLD, then the update
+    case.write(CONTROL, 0b111)
+    feedback_block(case, buf.tag, bits)
+    case.quiesce(300)
+    for layer in own:
+        read_layer_counts(case, buf.parity, layer)
+    case.write(CONTROL, 0b011)
+    case.quiesce()
+    assert buf.state == FREE
+
+    # every layer updates from bin 1, and a doubled sum in any slot moves its layer's factor
+    done = model.updates[-len(own):]
+    assert [update.layer for update in done] == own
+    for update in done:
+        assert update.disagree[1] >= 4 and update.agree[1] > update.disagree[1]
+        assert update.written and update.factor_next != update.factor_used
+    for h, layer in enumerate(layers):
+        update = done[own.index(layer)]
+        sums = [replace(slot, bin1=2 * slot.bin1, bin2=2 * slot.bin2) if k == h else slot
+                for k, slot in enumerate(buf.sums)]
+        magnitude = layer_sums(sums, layer)
+        moved = next_factor(update.factor_used, update.agree, update.disagree, magnitude)
+        assert moved != update.factor_next
+
+    case.read_status("updated")
+    for layer in own:
+        case.read(table(16 * carrier + layer))
+    case.read(UPDATES)
+    case.read(FB_OVERRUN)
+
+
 def records(scale_w):
     case = new_case("records", scale_w)
     model = case.model
@@ -709,6 +761,14 @@ def records(scale_w):
     case.read_counters()
     case.read(FB_OVERRUN)
     case.read(REC_SKIP, 0)
+
+    # records of 3k + 4 headers whose last group starts a header with one recorded beat, and the
+    # next slot's first group follows at once. The segment that ends at the last header fills a
+    # sum word, and the close right behind it writes the last sum slot into the next word.
+    case.label(12, "sum word at the close")
+    closing_sum_record(case, rng, others, 0, (6, 7, 8, 6), prb=1, first=8)
+    closing_sum_record(case, rng, others, 1, (12, 10, 8, 9, 7, 5, 10), prb=2, first=21)
+    case.read_counters()
     case.end()
     return case
 

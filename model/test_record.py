@@ -145,6 +145,27 @@ def test_sum_slot_for_each_segment():
     assert words[239] == sum(slot.pack() << (42 * h) for h, slot in enumerate(buf.sums))
 
 
+def test_last_sum_slot_at_slot_close():
+    # the fourth header covers the last beat of its group alone, and the next slot closes the record
+    model = Dmap()
+    descs = [Descriptor(modulation=1, prb=1, layer=layer, rec=1, first=0, last=11, slot=int(g == 0))
+             for g, layer in enumerate((3, 9, 5))]
+    descs.append(Descriptor(modulation=1, prb=1, layer=3, rec=1, first=8, last=11))
+    descs.append(Descriptor(modulation=1, prb=1, layer=12, slot=1))
+    out = run_groups(model, descs, ramp)
+    buf = model.buffers[0]
+    assert buf.state == CLOSED
+    assert [o.rec for o in out[9:12]] == [0, 0, 1] and out[12].rec == 0
+    assert [h.index for h in buf.headers] == [0, 48, 96, 144]
+    assert [slot.layer for slot in buf.sums] == [3, 9, 5, 3]
+    llrs = [v for re in out[11].llrs for v in re]
+    assert buf.sums[3].bin1 == sum(abs(v) for v in llrs if 4 <= abs(v) <= 11)
+    words = record_words(buf.entries, buf.headers, buf.sums)
+    assert words[239] == sum(slot.pack() << (42 * h) for h, slot in enumerate(buf.sums[:3]))
+    assert words[238] == buf.sums[3].pack()
+    assert words[237] is None
+
+
 def test_short_by_entries():
     # 1,194 REs give 9,552 entries; RE 1,194 is the third of beat 298
     model = Dmap()
