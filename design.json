@@ -68,9 +68,7 @@
       "+test=tables",
       "+test=registers",
       "+test=reset_core",
-      "+test=reset_cfg",
-      "+test=record_slot",
-      "+test=settling"
+      "+test=reset_cfg"
     ]
   },
   "spec": "doc/plan.rst",

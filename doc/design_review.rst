@@ -225,8 +225,8 @@ Two faults of the specification and the design were found after release
      - serious
      - A slot's first REC group uses up its record whatever RECORD_EN is
        (Record, Sampling).
-     - bench run ``test=record_slot``: no record in that slot, buffer 0
-       stays FREE.
+     - bench run ``test=records`` (steps 13 to 15): no record in that
+       slot, buffer 0 stays FREE, the next slot is recorded in it.
    * - F2
      - The update divided the measured log ratio of a bin by the bin's
        nominal centre, so the loop settled where the bin's LLRs average the
@@ -236,5 +236,6 @@ Two faults of the specification and the design were found after release
      - Each header's segment gets a sum slot with the sums of the LLR
        magnitudes in bins 1 and 2; the update divides by the mean
        magnitude that the record reported in the bin (Update engine).
-     - bench run ``test=settling`` (calibrated LLRs from factor 2048);
-       model study of the settling on an AWGN channel.
+     - bench run ``test=updates`` (steps 8 to 11: calibrated LLRs from
+       factor 2048 give 1088, 1022, 985, 1001, the old rule 917 at the
+       second update); model study of the settling on an AWGN channel.

@@ -466,8 +466,10 @@ afresh. When counting ends the update engine starts on the record's pair of
 banks. The buffer stays COUNTING, since the engine reads the record's sum
 slots from it, and becomes FREE when the engine has finished that record.
 
-A beat whose tag names no CLOSED or COUNTING buffer is accepted and dropped,
-and counts in ``FB_UNMATCHED``. Decisions beyond the record's entry count
+A beat that neither names a CLOSED buffer nor continues the record being
+counted is accepted and dropped, and counts in ``FB_UNMATCHED``; so is a
+beat for a record whose counting has ended while its buffer waits for the
+update. Decisions beyond the record's entry count
 are dropped. A beat that holds any such decision counts in ``FB_OVERRUN``,
 unless the record is short or the beat is the final one and begins inside
 the record, since the decisions after E in the final beat are padding.

@@ -10,7 +10,8 @@ from cases import (CONTROL, CREDIT, DECERR, FB_OVERRUN, FB_UNMATCHED, FRAME_ERR,
                    TABLE_RESET, UPDATE_BUSY, UPDATES, VERSION, Case, count, table)
 from channel import Channel, block_bits, feedback_words
 from dmap_model import (CLOSED, COUNTING, FREE, UPDATE_BOUND, Descriptor, Dmap, beat_llrs, context,
-                        entry_code, join_beat, layer_sums, next_factor, threshold_base)
+                        dimension_llrs, entry_code, join_beat, layer_sums, next_factor,
+                        threshold_base)
 from vectors import (aimed_descriptor, edge_plan, pick_factor, pick_limit, sensitive_value, tie_plan,
                      tie_values)
 
@@ -769,55 +770,59 @@ def records(scale_w):
     closing_sum_record(case, rng, others, 0, (6, 7, 8, 6), prb=1, first=8)
     closing_sum_record(case, rng, others, 1, (12, 10, 8, 9, 7, 5, 10), prb=2, first=21)
     case.read_counters()
+
+    recording_enabled_in_slot(case)
     case.end()
     return case
 
 
-def record_slot(scale_w):
-    case = new_case("record_slot", scale_w)
+def recording_enabled_in_slot(case):
     model = case.model
     channel = Channel(gain=1.0, noise=0.1, seed=221)
-    case.start()
+    following = (model.last_buffer + 1) % 4
+    assert model.buffers[following].state == FREE and model.writing is None
+    buffers = [(buf.state, buf.tag) for buf in model.buffers]
+    records_made = model.record_number
 
     # the slot's first REC group passes while recording is disabled
-    case.label(1, "recording disabled at the first REC group")
+    case.label(13, "recording disabled at the first REC group")
     case.write(CONTROL, 0b001)
     fields = dict(modulation=1, prb=2, rec=1, first=0, last=95)
-    descs = [channel.descriptor(layer=6, slot=1, **fields), channel.descriptor(layer=6, **fields)]
-    groups = [channel.group(desc)[0] for desc in descs]
-    case.beat(True, descs[0].pack())
-    case.waiting = groups[0]
-    case.group(descs[1], groups[1])
+    case.channel_group(channel, layer=6, slot=1, **fields)
+    case.channel_group(channel, layer=6, **fields)
     case.tail()
     case.send()
     case.sync(SYNC_DET | SYNC_LLR)
     case.read(STATUS)
 
     # enabled before a later REC group of the same slot, which must not open a record
-    case.label(2, "enabled inside the slot")
+    case.label(14, "enabled inside the slot")
     case.write(CONTROL, 0b011)
     case.channel_group(channel, layer=6, end=1, **fields)
+    lines = len(case.llr)
     case.tail()
+    assert len(case.llr) - lines == 6 and not any(int(line[0], 16) & 1 for line in case.llr[lines:])
     case.send()
     case.sync(SYNC_DET | SYNC_LLR)
     case.wait(SETTLE_CYCLES)
-    assert all(buf.state == FREE for buf in model.buffers) and model.record_number == 0
+    assert [(buf.state, buf.tag) for buf in model.buffers] == buffers
+    assert model.record_number == records_made
     case.read(STATUS)
     case.read(REC_SKIP, 0)
-    case.read(REC_SHORT, 0)
+    case.read(REC_SHORT)
 
-    # the next slot is recorded in buffer 0
-    case.label(3, "next slot")
+    # the next slot is recorded in the buffer that comes next in turn
+    case.label(15, "next slot")
+    tag = (model.generation[following] + 1) % 4 << 2 | following
     case.channel_group(channel, layer=6, slot=1, end=1, **fields)
     case.tail()
     case.send()
     case.sync(SYNC_DET | SYNC_LLR)
     case.wait(SETTLE_CYCLES)
-    assert model.buffers[0].state == CLOSED and model.buffers[0].tag == 4
+    assert model.last_buffer == following
+    assert model.buffers[following].state == CLOSED and model.buffers[following].tag == tag
     case.read(STATUS)
     case.read(REC_SKIP, 0)
-    case.end()
-    return case
 
 
 # update engine
@@ -1005,6 +1010,8 @@ def updates(scale_w):
             case.read(table(ctx))
     case.read(UPDATES)
 
+    settling(case)
+    narrow_sum(case, rng, others)
     case.tail()
     case.send()
     case.end()
@@ -1017,24 +1024,23 @@ SETTLING_GROUPS = 12
 SETTLING_RECORDS = 4
 
 
-def settling(scale_w):
-    case = new_case("settling", scale_w)
+def settling(case):
     model = case.model
+    scale_w = case.scale_w
     rng = random.Random(23)
-    case.start()
     case.write(table(SETTLING_LAYER), 2048 | 127 << 16)
     base = Descriptor(gain=30000, power=20000, filter_norm=4096, error=0, carrier=0,
                       layer=SETTLING_LAYER, modulation=0, prb=8)
     threshold = threshold_base(base.gain, base.modulation)
     assert threshold == 2652
-    count = SETTLING_GROUPS * base.beats * 8
-    magnitudes = [round(threshold * (0.3 + 1.4 * k / (count - 1))) for k in range(count)]
+    total = SETTLING_GROUPS * base.beats * 8
+    magnitudes = [round(threshold * (0.3 + 1.4 * k / (total - 1))) for k in range(total)]
 
     factors = []
     for record in range(SETTLING_RECORDS):
-        case.label(record + 1, "record %d" % (record + 1))
+        case.label(8 + record, "settling, record %d" % (record + 1))
         factor = model.factor[SETTLING_LAYER]
-        values = [magnitude * rng.choice((-1, 1)) for magnitude in rng.sample(magnitudes, count)]
+        values = [magnitude * rng.choice((-1, 1)) for magnitude in rng.sample(magnitudes, total)]
         llrs = []
         for g in range(SETTLING_GROUPS):
             desc = replace(base, slot=int(g == 0), rec=1, first=0, last=95,
@@ -1067,13 +1073,62 @@ def settling(scale_w):
         case.read(table(SETTLING_LAYER), note="after the update")
         factors.append(model.factor[SETTLING_LAYER])
     case.read(UPDATES)
-    case.tail()
-    case.send()
-    case.end()
 
     print("settling: factor 2048, then %s" % ", ".join(map(str, factors)))
     assert all(abs(factor - 1024) <= 102.4 for factor in factors), factors
-    return case
+
+
+def narrow_sum(case, rng, others):
+    model = case.model
+    layer, wide_layer = 9, 10
+    case.label(12, "bin 2 sum after a wider group")
+    for ctx in (layer, wide_layer):
+        case.write(table(ctx), 1024 | 127 << 16)
+    case.sync(SYNC_ACCESS)
+
+    # a 256-QAM group right before a QPSK record, with bin-2 LLRs in bits 2 to 5 of RE 0 and
+    # REs near the outer levels elsewhere
+    wide = Descriptor(gain=30000, power=128, filter_norm=4096, error=0, layer=wide_layer,
+                      modulation=3, prb=1, slot=1)
+    found = context(wide, model.factor[wide_layer], model.limit[wide_layer], case.scale_w)
+    assert dimension_llrs(1888, found)[1:] == [15, 31, -6]
+    assert dimension_llrs(4250, found)[1:] == [-127, -36, -8]
+    case.group(wide, [join_beat([(1888, -1888)] + [(4250, -4250)] * 3)] * wide.beats)
+
+    # every entry of the record in bin 2, with four disagreements there and none in bin 1
+    narrow = Descriptor(gain=30000, power=2048, filter_norm=4096, error=0, layer=layer,
+                        modulation=0, prb=8, rec=1, first=0, last=95, end=1)
+    found = context(narrow, model.factor[layer], model.limit[layer], case.scale_w)
+    inputs = {}
+    for y in range(32768):
+        inputs.setdefault(abs(dimension_llrs(y, found)[0]), y)
+    values = [inputs[12 + k % 20] * rng.choice((-1, 1)) for k in range(8 * narrow.beats)]
+    rng.shuffle(values)
+    data = [join_beat(list(zip(values[8 * j:8 * j + 8:2], values[8 * j + 1:8 * j + 8:2])))
+            for j in range(narrow.beats)]
+    wide_llrs = case.group(narrow, data)[-1].llrs
+    settle(case, rng, others)
+    buf = model.buffers[model.last_buffer]
+    assert [h.layer for h in buf.headers] == [layer]
+    assert all(entry & 3 == 2 for entry in buf.entries) and len(buf.entries) == 192
+    flipped = set(rng.sample(range(len(buf.entries)), 4))
+    bits = [entry >> 2 ^ int(n in flipped) for n, entry in enumerate(buf.entries)]
+    case.feedback(buf.tag, bits=bits)
+    case.quiesce()
+    update = model.updates[-1]
+    assert update.layer == layer and update.written
+    assert update.disagree[1] < 4 and update.disagree[2] == 4 and update.agree[2] == 188
+    case.read(table(layer), note="factor from bin 2")
+
+    # the factor if bytes 2 to 7 of the 256-QAM group's last beat were counted into S2 on every
+    # recorded RE
+    extra = narrow.beats * sum(abs(llr) for re in wide_llrs for llr in re[narrow.qm:]
+                               if entry_code(llr) & 3 == 2)
+    assert extra == 24 * (15 + 15 + 31 + 31)
+    bin1, bin2 = update.magnitude
+    counted = next_factor(update.factor_used, update.agree, update.disagree, (bin1, bin2 + extra))
+    assert counted != update.factor_next, counted
+    print("narrow sum: factor %d, %d with bytes beyond QPSK counted" % (update.factor_next, counted))
 
 
 # tables
@@ -1456,7 +1511,7 @@ def reset_cfg(scale_w):
 
 
 CASES = (workload, idle, quarter, modulation, short_groups, credits, records, updates,
-         tables, registers, reset_core, reset_cfg, record_slot, settling)
+         tables, registers, reset_core, reset_cfg)
 
 
 def main():

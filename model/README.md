@@ -12,7 +12,7 @@ Python 3 standard library.
 | `channel.py`      | Gray-mapped symbols (TS 38.211, section 5.1) through a gain and Gaussian noise, quantized to the 16-bit input format, with descriptors that state the noise or a scaled copy of it |
 | `cases.py`        | writer of the testbench case files, driven in step with the model |
 | `vectors.py`      | descriptors, factors and inputs for the arithmetic sweep: inputs near the thresholds and the clip limit, exact rounding ties, and the rounding edges of N0, T, R and S_M |
-| `gen_cases.py`    | the fourteen testbench cases under `tests/cases` |
+| `gen_cases.py`    | the twelve testbench cases under `tests/cases` |
 | `replay.py`       | runs a case's files back through a fresh model             |
 | `study_delay.py`  | the factor over ten slots with late feedback, printed to `study_delay.out` |
 | `study_settling.py` | the factor after each of three updates from three starting factors and at five SNRs, printed to `study_settling.out` |
@@ -107,7 +107,7 @@ bin's pooled counts falls short of the mean magnitude of its LLRs when the
 true LLRs in the bin spread. The first update from 512 falls shortest,
 since bin 1 then spans true LLRs of 2 to 5.5 nats.
 
-The `settling` case starts at 2048 with LLRs calibrated at 1024 and
-writes 1088, 1022, 985 and 1001 in its four updates. The earlier rule, with
-fixed bin centres, kept falling from the second update on the same data
-(917, 752 and 721).
+Steps 8 to 11 of the `updates` case start at 2048 with LLRs
+calibrated at 1024 and write 1088, 1022, 985 and 1001 in their four
+updates. The earlier rule, with fixed bin centres, kept falling from the
+second update on the same data (917, 752 and 721).
