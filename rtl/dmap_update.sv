@@ -60,7 +60,7 @@ module dmap_update
     READER_DONE
   } reader_t;
 
-  localparam logic [3:0] READ_LAST = 4'd8;
+  localparam logic [3:0] READ_LAST = 4'd9;
   localparam logic [3:0] CLEAR_LAST = 4'd3;
   localparam logic [5:0] RELEASE_STEP = 6'd5;
   localparam logic [5:0] SCAN_WAIT = 6'd25;
@@ -234,8 +234,8 @@ module dmap_update
   logic [16:0] word_bin1;
   logic [18:0] word_bin2;
   logic        scan_adding;
-  logic [16:0] word_bin1_q;
-  logic [18:0] word_bin2_q;
+  logic [4:0]  scan_word_index;
+  logic [2:0][39:0] scan_word;
   logic        scan_clk;
 
   always_comb begin
@@ -245,12 +245,12 @@ module dmap_update
     upd_mem_addr = 8'd239 - 8'(scan_issued);
     scan_done = scan_returned == scan_words && !scan_inflight && !scan_adding;
     for (int s = 0; s < 3; s++) begin
-      slot_match[s] = 6'(3 * scan_returned + 5'(s)) < record_headers && mem_data[42 * s + 36 +: 4] == layer;
+      slot_match[s] = 6'(3 * scan_word_index + 5'(s)) < record_headers && scan_word[s][39:36] == layer;
     end
-    word_bin1 = ((slot_match[0] ? mem_data[16:0] : 17'd0) + (slot_match[1] ? mem_data[58:42] : 17'd0))
-      + (slot_match[2] ? mem_data[100:84] : 17'd0);
-    word_bin2 = ((slot_match[0] ? mem_data[35:17] : 19'd0) + (slot_match[1] ? mem_data[77:59] : 19'd0))
-      + (slot_match[2] ? mem_data[119:101] : 19'd0);
+    word_bin1 = ((slot_match[0] ? scan_word[0][16:0] : 17'd0) + (slot_match[1] ? scan_word[1][16:0] : 17'd0))
+      + ((slot_match[2] ? scan_word[2][16:0] : 17'd0) + scan_bin1);
+    word_bin2 = ((slot_match[0] ? scan_word[0][35:17] : 19'd0) + (slot_match[1] ? scan_word[1][35:17] : 19'd0))
+      + ((slot_match[2] ? scan_word[2][35:17] : 19'd0) + scan_bin2);
   end
 
   dmap_clock_gate u_cg_scan (
@@ -274,17 +274,17 @@ module dmap_update
       if (upd_mem_req && upd_mem_grant) begin
         scan_issued <= scan_issued + 5'd1;
       end
-      // the word's matching slots are summed in one cycle and added to the
-      // layer's sums in the next, to keep the adders off the ram's output
+      // the word is taken into a register first and its matching slots
+      // added in the next cycle, since the buffer's output arrives late
       scan_adding <= scan_inflight;
       if (scan_inflight) begin
         scan_returned <= scan_returned + 5'd1;
-        word_bin1_q <= word_bin1;
-        word_bin2_q <= word_bin2;
+        scan_word_index <= scan_returned;
+        scan_word <= {mem_data[123:84], mem_data[81:42], mem_data[39:0]};
       end
       if (scan_adding) begin
-        scan_bin1 <= scan_bin1 + word_bin1_q;
-        scan_bin2 <= scan_bin2 + word_bin2_q;
+        scan_bin1 <= word_bin1;
+        scan_bin2 <= word_bin2;
       end
     end
   end
@@ -295,6 +295,7 @@ module dmap_update
   logic [3:1][17:0] disagree;
   logic [3:1][17:0] count_base;
   logic [3:1][17:0] count_sum;
+  logic [63:16]     bank_data;
   // state bits as written, not re-encoded by synthesis
   (* fsm_encoding = "none" *)
   logic [1:0]  beta;
@@ -454,7 +455,7 @@ module dmap_update
     changed = factor_out != factor_used || limit_out != limit_used;
 
     for (int k = 1; k <= 3; k++) begin
-      count_base[k] = (read_step <= 4'd4) ? agree[k] : disagree[k];
+      count_base[k] = (read_step <= 4'd5) ? agree[k] : disagree[k];
     end
   end
 
@@ -462,7 +463,7 @@ module dmap_update
 
   always_comb begin
     for (int k = 1; k <= 3; k++) begin
-      count_sum[k] = 18'(prefix_add(64'(count_base[k]), 64'(upd_rd_data[16 * k +: 16]), 1'b0));
+      count_sum[k] = 18'(prefix_add(64'(count_base[k]), 64'(bank_data[16 * k +: 16]), 1'b0));
     end
     constant_operand = constant_subtract ? ~constant_term : constant_term;
     constant_result = 22'(prefix_add(64'(constant_sum), 64'(constant_operand), constant_subtract));
@@ -480,15 +481,18 @@ module dmap_update
     .gclk    (arithmetic_clk)
   );
 
+  // bank words are taken into a register before the sums, since the
+  // counter banks' outputs arrive late
   always_ff @(posedge arithmetic_clk) begin
+    bank_data <= upd_rd_data[63:16];
     if (reader == READER_READ) begin
       for (int k = 1; k <= 3; k++) begin
         if (read_step == 4'd0) begin
           agree[k] <= 18'd0;
           disagree[k] <= 18'd0;
-        end else if (read_step <= 4'd4) begin
+        end else if (read_step >= 4'd2 && read_step <= 4'd5) begin
           agree[k] <= count_sum[k];
-        end else begin
+        end else if (read_step >= 4'd6) begin
           disagree[k] <= count_sum[k];
         end
       end
