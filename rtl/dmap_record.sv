@@ -773,7 +773,6 @@ module dmap_record
   logic [1:0]   sum_wait_buffer;
   logic         sum_room;
   logic         sum_load;
-  logic         sum_clk;
   logic         sum_pending;
   logic [119:0] sum_pending_word;
   logic [7:0]   sum_pending_address;
@@ -799,7 +798,7 @@ module dmap_record
 
   dmap_clock_gate u_cg_segment (
     .clk     (clk),
-    .en      (pipe_rec[7] | pipe_flush[7]),
+    .en      (pipe_rec[7] | pipe_flush[7] | sum_waiting),
     .rst     (rst),
     .test_en (scan_en),
     .gclk    (segment_clk)
@@ -816,27 +815,17 @@ module dmap_record
       segment_layer <= stage.layer;
       segment_bin1 <= 17'(beat_bin1);
       segment_bin2 <= 19'(beat_bin2);
-    end else begin
+    end else if (pipe_rec[7]) begin
       segment_bin1 <= segment_bin1 + 17'(beat_bin1);
       segment_bin2 <= segment_bin2 + 19'(beat_bin2);
     end
-  end
 
-  // a full word always finds the pending register free, since full words
-  // come at least three headers apart. the last word of a record can meet
-  // a full word that a close right behind it keeps from the ram, and then
-  // waits here. it leaves in the cycle after the close at the latest, which
-  // writes no entry word, and the next record ends its first segment three
-  // cycles after that at the earliest.
-  dmap_clock_gate u_cg_sum (
-    .clk     (clk),
-    .en      (segment_end | sum_waiting),
-    .rst     (rst),
-    .test_en (scan_en),
-    .gclk    (sum_clk)
-  );
-
-  always_ff @(posedge sum_clk) begin
+    // a full word always finds the pending register free, since full words
+    // come at least three headers apart. the last word of a record can meet
+    // a full word that a close right behind it keeps from the ram, and then
+    // waits here. it leaves in the cycle after the close at the latest,
+    // which writes no entry word, and the next record ends its first segment
+    // three cycles after that at the earliest.
     if (rst) begin
       sum_slot <= 2'd0;
       sum_address <= 8'd239;
@@ -854,7 +843,7 @@ module dmap_record
     end else if (sum_ready) begin
       sum_slot <= 2'd0;
       sum_address <= pipe_flush[7] ? 8'd239 : sum_address - 8'd1;
-    end else begin
+    end else if (segment_end) begin
       sum_slot <= sum_slot + 2'd1;
       sum_word <= sum_merged[79:0];
     end

@@ -254,8 +254,6 @@ module dmap_stats (
       if (finish_done) begin
         pending_valid <= 1'b1;
         pending_pair <= count_parity;
-        pending_buf <= count_tag[1:0];
-        pending_headers <= count_headers;
       end else if (rec_done) begin
         pending_valid <= 1'b0;
       end
@@ -370,6 +368,11 @@ module dmap_stats (
       count_headers <= 6'd0;
     end else if (start) begin
       count_headers <= buf_hdr_count[head_buffer];
+    end
+
+    if (finish_done) begin
+      pending_buf <= count_tag[1:0];
+      pending_headers <= count_headers;
     end
 
     if (start) begin

@@ -115,9 +115,7 @@ module dmap_update
       step <= 6'd0;
       upd_busy <= 1'b0;
       upd_pair <= 1'b0;
-      buf_release <= 1'b0;
     end else begin
-      buf_release <= engine == FLUSH;
       read_step <= read_step + 4'd1;
       case (engine)
         IDLE: begin
@@ -125,8 +123,6 @@ module dmap_update
             engine <= WAIT;
             upd_busy <= 1'b1;
             upd_pair <= rec_pair;
-            record_buf <= rec_buf;
-            record_headers <= rec_headers;
           end
         end
         WAIT: begin
@@ -207,6 +203,7 @@ module dmap_update
 
   // the computation waits for the layer's sums before the division
   assign stall = step == SCAN_WAIT && !scan_done;
+  assign buf_release = engine == FLUSH;
   assign buf_release_index = record_buf;
 
   // bank reads and clears, a clear goes with the read of the second bank at
@@ -255,13 +252,18 @@ module dmap_update
 
   dmap_clock_gate u_cg_scan (
     .clk     (clk),
-    .en      (take | computing),
+    .en      (rec_done | take | computing),
     .rst     (rst),
     .test_en (scan_en),
     .gclk    (scan_clk)
   );
 
   always_ff @(posedge scan_clk) begin
+    if (rec_done && engine == IDLE) begin
+      record_buf <= rec_buf;
+      record_headers <= rec_headers;
+    end
+
     if (rst || take) begin
       scan_issued <= 5'd0;
       scan_returned <= 5'd0;
