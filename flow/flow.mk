@@ -111,16 +111,19 @@ flow-report: flow-place
 	  FLOW_REPORT=$(FLOW_REPORTS)/dmap_paths_placed.txt)
 	sed '/^Startpoint/,$$d' $(FLOW_REPORTS)/dmap_paths_placed.txt
 
-# A rotated record buffer and a moved pin must each fail the floorplan
-# check, by its own lines and not by a crash.
+# A rotated record buffer, a moved pin, a fifth record buffer and a taller
+# die must each fail the floorplan check, by its own lines and not by a
+# crash.
 flow-check-demo: flow-place
 	$(call flow_tcl,$(DMAP_ROOT)/flow/spoil.tcl,\
 	  FLOW_DB=$(FLOW_RESULTS)/3_place.odb SPOILED_DB=$(FLOW_WORK)/spoiled.odb)
 	( $(call flow_tcl,$(DMAP_ROOT)/scripts/check_floorplan.tcl,\
-	  FLOW_DB=$(FLOW_WORK)/spoiled.odb FLOORPLAN_DB=$(FLOW_RESULTS)/2_floorplan.odb) ) \
+	  FLOW_DB=$(FLOW_WORK)/spoiled.odb FLOORPLAN_DB=$(FLOW_WORK)/spoiled.odb) ) \
 	  > $(FLOW_WORK)/spoiled.txt; status=$$?; grep '^FAIL' $(FLOW_WORK)/spoiled.txt; \
 	  test $$status -ne 0 && grep -q '^FAIL record buffer' $(FLOW_WORK)/spoiled.txt \
-	  && grep -q '^FAIL pins detector' $(FLOW_WORK)/spoiled.txt
+	  && grep -q '^FAIL pins detector' $(FLOW_WORK)/spoiled.txt \
+	  && grep -q '^FAIL utilization' $(FLOW_WORK)/spoiled.txt \
+	  && grep -q '^FAIL outline frozen die' $(FLOW_WORK)/spoiled.txt
 	rm -f $(FLOW_WORK)/spoiled.odb $(FLOW_WORK)/spoiled.txt
 
 flow-ci: flow-check flow-report flow-times spare-report-demo

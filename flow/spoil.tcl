@@ -22,4 +22,9 @@ odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer [expr {[$die xMax] - $width}] $y [$die xMax] [expr {$y + $height}]
 puts "spoiled: det_data\[0\] moved to the east edge"
 
+# a fifth record buffer, and the die a row taller
+odb::dbInst_create $block [[$block findInst $buffer] getMaster] spoiled_buffer
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + 270}]]
+puts "spoiled: a fifth record buffer added, die 0.27 um taller"
+
 write_db $::env(SPOILED_DB)

@@ -27,7 +27,18 @@ foreach {name box} [list die $die core $core] {
     [microns [expr {[$box xMax] - [$box xMin]}]] [microns [expr {[$box yMax] - [$box yMin]}]] $aspect]
 }
 
-# utilization at floorplan, macros and taps included
+# outline fixed at RTL freeze
+foreach {name box variable} [list die $die DIE_AREA core $core CORE_AREA] {
+  set frozen [lmap value $::env($variable) {expr {round($value * $dbu)}}]
+  set actual [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  verdict [expr {$actual eq $frozen}] "outline frozen $name" \
+    [format "%s um, %s um at freeze" [lmap value $actual {microns $value}] $::env($variable)]
+}
+
+# utilization at floorplan, macros and taps included. It was 54% at RTL
+# freeze, when the outline was fixed; RTL changes after the freeze raise it
+# on that outline, and above 60% the placer's density target of 62% leaves
+# no room for the tree and repair.
 set floorplan [odb::dbDatabase_create]
 odb::read_db $floorplan $::env(FLOORPLAN_DB)
 set floorplan_block [[$floorplan getChip] getBlock]
@@ -38,8 +49,8 @@ foreach inst [$floorplan_block getInsts] {
 }
 set floorplan_core [$floorplan_block getCoreArea]
 set utilization [expr {100.0 * $area / ([$floorplan_core dx] * double([$floorplan_core dy]))}]
-verdict [expr {abs($utilization - 54.0) <= 2.0}] "utilization" \
-  [format "%.1f%% at floorplan, against 54%%" $utilization]
+verdict [expr {$utilization >= 52.0 && $utilization <= 60.0}] "utilization" \
+  [format "%.1f%% at floorplan, 54%% at freeze, at most 60%%" $utilization]
 
 # routing layers
 set top_layer [expr {[info exists ::env(MAX_ROUTING_LAYER)] ? $::env(MAX_ROUTING_LAYER) : "unset"}]

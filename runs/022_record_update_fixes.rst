@@ -1,0 +1,114 @@
+Record and update fixes
+=======================
+
+Two functional faults were found in release 1.1's design after it had been
+laid out, both in the record and update path, and both were mended in the
+RTL. This record gives the causes, the tests that show them, the RTL that
+the new update rule needs, what the first layout of it showed, and the
+layout run of the mended block.
+
+A record opened in mid-slot
+---------------------------
+
+``dmap_record`` set ``slot_recorded`` only through ``want_open``, which
+includes ``CONTROL.RECORD_EN``. A slot whose first REC group passed with
+recording off therefore counted as unrecorded, and its next REC group
+opened a record once RECORD_EN was set. That record held the end of a code
+block while the decoder returns the whole block's decisions, so the counts
+were random and the update could cut the factor by four. Every REC group
+now marks the slot (specification, "Record", "Sampling").
+
+The bench's ``records`` case shows it (steps 13 to 15): on the old design
+the beats of group c leave with ``llr_rec`` high and tag 12, STATUS reads
+``F21C040A`` instead of ``F2180408``, and the next slot takes buffer 1.
+
+An update rule that did not settle
+----------------------------------
+
+RATIO divided the measured log ratio of bin beta by the bin's nominal
+centre (1.875 and 5.375 nats). For calibrated LLRs the measured value
+follows the magnitudes that actually fall in the bin, so the loop settled
+where the bin's reported LLRs average its centre, which depends on the
+channel. RATIO now divides by the mean magnitude that the record reported
+in the bin: each header's segment gets a sum slot with the sums of
+``|LLR|`` over its bin-1 and bin-2 entries and the layer, and the update
+engine reads the slots of each layer back from the record's buffer
+(specification, "Format" and "Update engine"):
+
+``RATIO = (LAMBDA * N * 2839) div (16 S)``, N = A_beta + D_beta.
+
+The sum slots take words 224 to 239, so a record holds 9,557 entries
+instead of 10,240 (a 9,125-LLR 256-QAM block still fits). The buffer stays
+COUNTING until its update has ended, since the engine reads it then.
+
+The bench's ``updates`` case shows it (steps 8 to 11: one QPSK layer,
+LLRs calibrated at factor 1024, starting from 2048): the factors after four
+updates are 1088, 1022, 985 and 1001; the old rule gives 1088, 917, 752
+and 721, so the old design fails the second table read. The model's
+settling study (``model/study_settling.out``, QPSK on AWGN from -4 to +4
+dB, 20 runs) puts the mean factor within 8% of 1024 after the first update
+from 1024 or 2048 and within 9% after the third from any start.
+
+Bench and size
+--------------
+
+``signoff run signoff/dmap.toml --only lock,design,bench,coverage,mutants``
+at 4b18adc: all pass; 12 runs (the sign-off bench takes twelve at most, so
+the two new tests are steps of ``records`` and ``updates``), coverage
+99.5% of lines and 99.3% of branches, mutants pass with five survivors.
+The new one, the modulation bound of the bin-2 sum forced true
+(``rtl/dmap_record.sv``), changes nothing that leaves the block: a
+group's first beat clears the stage-6 bytes beyond its modulation, so no
+byte beyond it is ever in bin 2. ``updates`` step 12 still checks that the
+bin-2 sum counts only the record's own entries.
+
+Synthesis at 4b18adc: 95,494 cells with buffers (release 1.1: 91,298);
+record writer 12,960 (8,769), update engine 6,153 (4,142), statistics
+unit 9,251 (9,007).
+
+First layout: the buffer's output
+---------------------------------
+
+The first layout of the new RTL (commit 4d54f5b, stopped in the tree
+stage) read -287.2 ps at placement, slow corner, on 35 endpoints from a
+record buffer's output to the update engine's sum scan, and the tree
+stage's repair stalled at -249 ps::
+
+    -287.2  u_record/u_buf_0/u_macro/rd_out[121] -> u_update/word_bin1_q[15]$_DFFE_PP_/D
+     239.8  rd_out[121] (fakeram_256x128), then the record's read mux and a
+            136 ps wire, then the slot match and two adders in one cycle
+
+A counter bank's output reached the agreement sums through a ripple adder
+(-48.6 ps). Fix (71e7201): the scan takes the buffer's word into a
+register before it matches and adds the slots, and the reader takes the
+bank's word into a register before its sums. Before the next run, the
+control registers that the change added were moved behind clock gates
+that are shut in idle (4b18adc), since idle power had a margin of 0.16
+points on the last base.
+
+Synthesis moved the lanes
+-------------------------
+
+The lanes' RTL did not change, but their mapping did. Synthesis of commit
+71e7201 and of 4b18adc gives 12,760 cells for lanes 1 to 3 (13,147 for
+lane 0), against 13,223 at 77c4be0 and 13,387 at f4a598f, and the same
+RTL gives the same count at 4 and 8 threads, so the mapping is fixed by
+the whole netlist and not by the run: the lane modules reach ABC with
+their nets in another order when other modules change. The slower
+mapping shows at placement of 4b18adc (slow corner, placement parasitics)::
+
+    by unit pair                near  failing   worst_ps       tns_ps
+    u_lane_2 > u_lane_2          197      109     -109.5      -5954.0
+    u_lane_1 > u_lane_1          193      105     -107.0      -4970.0
+    u_input > u_lane_2            14       11     -101.5       -606.4
+    u_lane_3 > u_lane_3          192      104      -89.4      -5158.6
+    u_update > u_update          206       15      -43.0       -411.4
+    u_record > u_stats            65        9      -42.9       -150.2
+
+    -109.5  u_lane_2/gs_ctx[0]$_DFF_P_/QN -> u_lane_2/g_bit[1].s5_high[26]$_DFF_P_/D
+
+The worst lane path is 30 cells of stage-5 logic after a fanout of 32. At
+77c4be0's placement the lanes' own paths had +27 to +47 ps. A tighter
+delay target for ABC was tried on synthesis alone (the clock period file
+at 850 and 750 ps): the netlist came out the same, since the target only
+steers buffering and sizing after the mapping.
