@@ -112,3 +112,30 @@ The worst lane path is 30 cells of stage-5 logic after a fanout of 32. At
 delay target for ABC was tried on synthesis alone (the clock period file
 at 850 and 750 ps): the netlist came out the same, since the target only
 steers buffering and sizing after the mapping.
+
+The layout run of 4b18adc
+-------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 4b18adc (8
+threads): synthesis 5 min, floorplan and placement to 06:31 (57% of the
+core with macros, the spare report passing), then the tree stage. Its
+repair of setup went from -148.7 ps at pass 20 to -115.5 ps at pass 750,
+with 2,211 endpoints failing throughout (TNS -53.6 ns), all on the lanes'
+stage-5 and stage-1 paths::
+
+     Iter | Removed | Resized | Inserted | Cloned |  Pin  |   WNS    |  StTNS   | Viol
+       20 |       0 |      14 |        2 |      0 |     3 | -148.654 | -57285.3 | 2211
+      750 |       3 |     355 |      111 |     11 |    84 | -115.473 | -53597.6 | 2211
+
+The run was stopped there, since no later stage of the flow repairs
+setup by more than a few picoseconds. Nothing after the tree stage was
+run: routing, the ECO stage, sign-off, the project's scripts, power.
+
+Not done
+--------
+
+- A layout of the mended RTL that meets timing, its sign-off, the power
+  ratios and the scan and four-state runs on its netlist.
+- Lanes apart: a synthesis of the lanes that no other module's change
+  can move, or a stage 5 with the margin that the worse mapping needs.
+  Neither was tried.

@@ -310,3 +310,27 @@ standard-cell area that the flow reports.
      - 0
      - 12,448
      - Release 1.2 and 1.2.1, second attempt
+   * - place-24a
+     - 4d54f5b
+     - 12
+     - tree stage, repair stopped at -249 ps (-287.2 at placement)
+     - 95,997
+     - -249.4
+     - -26,430
+     - --
+     - not run
+     - not run
+     - --
+     - Record and update fixes
+   * - rel-24
+     - 4b18adc
+     - 12
+     - tree stage, repair stopped after 750 passes
+     - 95,494
+     - -115.5
+     - -53,598
+     - --
+     - not run
+     - not run
+     - 19,197 (with macros)
+     - Record and update fixes
