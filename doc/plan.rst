@@ -679,11 +679,23 @@ REs in 25 cycles, 3.84 G RE-layers/s at 1.0 GHz, against 2 x 273 x 12 x 14 x
 hold for back-to-back one-PRB groups (three data beats and one descriptor),
 with no stall cycle.
 
+Synthesis
+---------
+
+A lane is synthesized alone, and the other units with the lanes as black
+boxes; the flow joins the two netlists, so the four lanes share one
+mapping. Synthesized with the other units, a lane's mapping changed with
+every change elsewhere in the block: on one RTL its stage-5 paths met 1 ns
+by 202 ps alone and missed it by 79 ps in the block's netlist, before
+placement.
+
 Floorplan
 ---------
 
 The outline is a 1.5:1 rectangle, wide, sized at RTL freeze from the
-synthesized area with scan at 54% utilization. Data flows from west to east.
+synthesized area with scan at 54% utilization. Later RTL changes raise the
+utilization on this outline (57.2% at floorplan after the record and
+update fixes). Data flows from west to east.
 
 .. code-block:: text
 

@@ -34,6 +34,12 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ASAP7_USE_VT = LVT SLVT RVT
 export ABC_CLOCK_PERIOD_IN_PS = 1000
+# The lanes are synthesized alone (flow/lane_config.mk), the rest with the
+# lanes as black boxes, and flow/link_netlist.py joins the two netlists. Synthesized
+# with the rest, a lane's mapping moved with every change elsewhere: in one
+# netlist its stage-5 paths missed 1 ns by 79 ps before placement, while
+# alone the same RTL met it by 202 ps.
+export SYNTH_NETLIST_FILES ?= $(WORK_HOME)/dmap_linked.v
 
 # floorplan
 # outline fixed at RTL freeze

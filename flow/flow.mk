@@ -30,10 +30,31 @@ flow_py = $(ORFS) vars >/dev/null && cd $(FLOW_HOME) && env $(2) bash -c 'source
 .PHONY: flow-synth flow-floorplan flow-place flow-check flow-check-demo \
   flow-report flow-ci flow-times flow-cts flow-route flow-final flow-outline-check
 
-# The Vt share is reported here and held to its limit on the placed netlist,
-# after the flow has traded spare slack for slower cells.
+# The lanes first, then the rest with the lanes as black boxes, then the
+# two joined (flow/config.mk); a changed join makes the synthesis stale.
+# The joined netlist leaves no canonical design behind, so its stand-in and
+# the results are stamped in order, and later stages do not start again
+# from synthesis. The Vt share is reported here and held to its limit on the placed
+# netlist, after the flow has traded spare slack for slower cells.
+orfs_part = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(1) WORK_HOME=$(2) \
+  NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
+LANE_NETLIST = $(FLOW_WORK)/lane/results/asap7/dmap_lane/base/1_2_yosys.v
+TOP_NETLIST = $(FLOW_WORK)/top/results/asap7/dmap/base/1_2_yosys.v
+
 flow-synth:
-	$(ORFS) synth
+	$(call orfs_part,$(DMAP_ROOT)/flow/lane_config.mk,$(FLOW_WORK)/lane) $(LANE_NETLIST)
+	$(call orfs_part,$(DMAP_ROOT)/flow/config.mk,$(FLOW_WORK)/top) SYNTH_NETLIST_FILES= \
+	  SYNTH_BLACKBOXES=dmap_lane $(TOP_NETLIST)
+	python3 $(DMAP_ROOT)/flow/link_netlist.py $(LANE_NETLIST) $(TOP_NETLIST) \
+	  $$(sed -n 's/^ *parameter int SCALE_W = \([0-9]*\).*/\1/p' $(DMAP_ROOT)/rtl/dmap.sv) \
+	  $(FLOW_WORK)/dmap_linked.new
+	if [ ! -f $(FLOW_RESULTS)/1_synth.odb ] || \
+	    ! cmp -s $(FLOW_WORK)/dmap_linked.new $(FLOW_WORK)/dmap_linked.v; then \
+	  mv $(FLOW_WORK)/dmap_linked.new $(FLOW_WORK)/dmap_linked.v && \
+	  rm -f $(FLOW_RESULTS)/1_2_yosys.v && $(ORFS) synth && \
+	  touch $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil && \
+	  touch $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc && \
+	  touch $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc; fi
 	@mkdir -p $(FLOW_REPORTS)
 	$(call flow_tcl,$(DMAP_ROOT)/flow/cell_report.tcl,FLOW_DB=$(FLOW_RESULTS)/1_synth.odb) \
 	  > $(FLOW_REPORTS)/dmap_cells_synth.txt; cat $(FLOW_REPORTS)/dmap_cells_synth.txt
