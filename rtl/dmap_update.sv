@@ -232,6 +232,7 @@ module dmap_update
   logic [18:0] word_bin2;
   logic        scan_adding;
   logic [4:0]  scan_word_index;
+  logic [3:0]  scan_layer;
   logic [2:0][39:0] scan_word;
   logic        scan_clk;
 
@@ -242,7 +243,7 @@ module dmap_update
     upd_mem_addr = 8'd239 - 8'(scan_issued);
     scan_done = scan_returned == scan_words && !scan_inflight && !scan_adding;
     for (int s = 0; s < 3; s++) begin
-      slot_match[s] = 6'(3 * scan_word_index + 5'(s)) < record_headers && scan_word[s][39:36] == layer;
+      slot_match[s] = 6'(3 * scan_word_index + 5'(s)) < record_headers && scan_word[s][39:36] == scan_layer;
     end
     word_bin1 = ((slot_match[0] ? scan_word[0][16:0] : 17'd0) + (slot_match[1] ? scan_word[1][16:0] : 17'd0))
       + ((slot_match[2] ? scan_word[2][16:0] : 17'd0) + scan_bin1);
@@ -264,7 +265,10 @@ module dmap_update
       record_headers <= rec_headers;
     end
 
+    // the scan keeps its own copy of the layer, since the engine's copy
+    // drives every table and summary read
     if (rst || take) begin
+      scan_layer <= read_layer;
       scan_issued <= 5'd0;
       scan_returned <= 5'd0;
       scan_inflight <= 1'b0;
