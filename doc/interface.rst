@@ -149,7 +149,9 @@ address       name           access  dom  contents
 ============= ============== ======= ==== ==================================================
 
 Bits not listed read as zero and are ignored on write. The status counters
-are 16 bits, saturate at 65535, and are cleared by a core reset. Buffer states are coded FREE 0, WRITING 1, CLOSED 2, COUNTING 3.
+are 16 bits, saturate at 65535, and are cleared by a core reset. Buffer
+states are coded FREE 0, WRITING 1, CLOSED 2, COUNTING 3; a counted
+record's buffer stays COUNTING until its update has ended.
 
 Where requests meet
 -------------------

@@ -131,11 +131,47 @@ The run was stopped there, since no later stage of the flow repairs
 setup by more than a few picoseconds. Nothing after the tree stage was
 run: routing, the ECO stage, sign-off, the project's scripts, power.
 
-Not done
---------
+Lanes apart
+-----------
 
-- A layout of the mended RTL that meets timing, its sign-off, the power
-  ratios and the scan and four-state runs on its netlist.
-- Lanes apart: a synthesis of the lanes that no other module's change
-  can move, or a stage 5 with the margin that the worse mapping needs.
-  Neither was tried.
+The lanes' mapping was measured before placement, on the synthesized
+netlists alone (slow corner, no wires; the worst stage-5 endpoint of a
+lane):
+
+============================== ============ ============== =============
+synthesis                      cells a lane worst arrival  slack
+============================== ============ ============== =============
+block netlist, 4b18adc         12,760       1,033.5 ps     -79.2 ps
+lane alone, same RTL           13,268       789.0 ps       +202.7 ps
+============================== ============ ============== =============
+
+Fix (ae4e3a6, specification "Synthesis"): a lane is synthesized alone
+(``flow/lane_config.mk``, with the block's SCALE_W), the other units with
+the lanes as black boxes, and ``flow/link_netlist.py`` joins the two
+netlists, which the flow takes as its synthesized netlist
+(``SYNTH_NETLIST_FILES``); the join checks that the four lanes share one
+parameter set. Placement of ae4e3a6 (placement parasitics, slow corner):
+every lane's own paths pass (+1.6 to +32.9 ps, against -109.5 ps at
+4b18adc); left are the paths from ``u_input/s0_first`` into the lanes'
+stage 1 (-103.5 ps, 53 endpoints; -60.7 ps at 77c4be0) and 15 endpoints
+inside the update engine (-21.2 ps).
+
+The layout run of ae4e3a6
+-------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ae4e3a6 (8
+threads), started 07:22: joined synthesis, floorplan and placement in 13
+minutes. The tree stage's repair ended at -68.1 ps after 1,560 passes
+(the flow's own timing, with ``scan_en`` free, so the clock gates' test
+enables count), and the global-route stage's repair at -70.3 ps with 29
+failing endpoints, all but a few on one path of the update engine::
+
+    final |  8 | 1354 | 512 | 34 | 216 | +0.3% | -70.349 | -24540.3 | -551.5 | 29 | u_update/scan_bin2[18]
+    -55.7  u_update/layer[0]$_SDFFE_PP0P_/QN -> u_update/scan_bin2[18]$_SDFFE_PP0P_/D   (tree stage, path report)
+
+The scan compared each slot's layer with the engine's ``layer`` register,
+which drives every table and summary read, and its fanout lay in front of
+the scan's adder. Fix (d883bee): the scan keeps its own copy of the
+layer, taken at each start of a layer's computation. It came after the
+run had passed global routing and has not been laid out.
+

@@ -334,3 +334,15 @@ standard-cell area that the flow reports.
      - not run
      - 19,197 (with macros)
      - Record and update fixes
+   * - rel-24b
+     - ae4e3a6
+     - 12
+     - global route, repaired (see the record for the later stages)
+     - 97,064
+     - -70.3
+     - -551.5
+     - 0
+     - 0
+     - --
+     - --
+     - Record and update fixes
