@@ -175,3 +175,21 @@ the scan's adder. Fix (d883bee): the scan keeps its own copy of the
 layer, taken at each start of a layer's computation. It came after the
 run had passed global routing and has not been laid out.
 
+Detailed routing began at 08:09 with 31,594 violations after the first
+pass, 4,232 after the first optimization pass, and 2,790 at 80% of the
+second (09:18), where the run was stopped; the ECO stage, the final
+report, sign-off and the project's scripts did not run. The joined
+synthesized netlist was checked on its own: sign-off's size check passes
+(89,990 logic cells, 97,064 with buffers) and its gate simulation passes
+all 12 bench runs (``signoff run --only gatesim``: 12 of 13 items, the
+final netlist missing).
+
+Not done
+--------
+
+- A layout of d883bee, its sign-off, the power ratios, and the scan and
+  four-state runs on its netlist.
+- ``u_input/s0_first`` into the lanes' stage 1 was -103.5 ps at ae4e3a6's
+  placement; the repair passed it, but how much margin it keeps after
+  routing is not known.
+

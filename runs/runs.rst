@@ -337,12 +337,12 @@ standard-cell area that the flow reports.
    * - rel-24b
      - ae4e3a6
      - 12
-     - global route, repaired (see the record for the later stages)
+     - detailed route, stopped in the second optimization pass
      - 97,064
-     - -70.3
+     - -70.3 (global route)
      - -551.5
      - 0
      - 0
-     - --
+     - 2,790 (80% of the second optimization pass)
      - --
      - Record and update fixes

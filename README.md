@@ -18,20 +18,24 @@ RECORD_EN clear, and an update rule that settled where a bin's LLRs
 average its nominal centre rather than at the calibrated factor
 (specification, "Record" and "Update engine"; design review F1 and F2).
 It also carries release 1.2's spare cells, now with a clock gate for a
-few neighbouring clusters. Main's RTL passes its bench, coverage and
-mutants (`make ci` at commit 1341324). Its layout is not signed off: the
-full run of commit 4b18adc (run "Record and update fixes") was stopped in
-the tree stage at -115.5 ps of setup, because synthesis now maps the
-lanes' stage 5 slower although the lanes did not change (open items). The
-table gives release 1.1's sign-off figures (row release-12j in
-`runs/runs.rst`, `runs/signoff.csv` its record) and what main reached.
+few neighbouring clusters, and synthesizes a lane alone (specification,
+"Synthesis"). Main's RTL passes its bench, coverage and mutants (`make ci`
+on a clean checkout of commit d883bee). Its layout is not signed off: the
+full run of commit ae4e3a6 (run "Record and update fixes") was stopped in
+the detailed router's second optimization pass (2,790 violations at 80%
+of it), so the ECO stage, sign-off and the project's scripts did not run,
+and commit
+d883bee's fix of the update engine's worst path has not been laid out
+(open items). The table gives release 1.1's sign-off figures (row
+release-12j in `runs/runs.rst`, `runs/signoff.csv` its record) and what
+main reached.
 
 ## Targets and results
 
-| target | limit | release 1.1 (release-12j) | main (rel-24, commit 4b18adc) |
+| target | limit | release 1.1 (release-12j) | main (rel-24b, commit ae4e3a6) |
 |---|---|---|---|
-| core_clk 1.0 GHz, cfg_clk 500 MHz, setup | slack >= 0 in func and shift, SS, TT and FF | +2.5 ps at SS (1.0: +16.6); +156.4 TT, +201.6 FF | -109.5 ps at SS after placement (placement estimate), -115.5 ps after the tree stage's repair; not routed |
-| hold | slack >= 0 | +3.7 ps at FF, +10.1 TT, +17.4 SS (1.0: +6.1 FF, +21.3 SS) | not reached |
+| core_clk 1.0 GHz, cfg_clk 500 MHz, setup | slack >= 0 in func and shift, SS, TT and FF | +2.5 ps at SS (1.0: +16.6); +156.4 TT, +201.6 FF | -70.3 ps at SS after the global-route stage's repair (29 endpoints, on the sum scan that d883bee mends); detailed route not finished |
+| hold | slack >= 0 | +3.7 ps at FF, +10.1 TT, +17.4 SS (1.0: +6.1 FF, +21.3 SS) | +5.1 ps at FF after the global-route stage's repair (flow's estimate); detailed route not finished |
 | port budgets (det 400, hd 500, llr 650, axi 1000 ps) | met at sign-off | met | not reached |
 | registers on port paths against the mean clock arrival | within 5% of the period | 33.8 ps of 50 (core_clk), 3.4 ps of 100 (cfg_clk) (`make final-figures`) | not reached |
 | clock-pin slew at TT | <= 60 ps | 55.8 ps, clocks check passes (`make clock-report`) | spare flops 13.8 ps at the tree stage of f4a598f with the new spare gates (estimate); sign-off not reached |
@@ -49,8 +53,8 @@ table gives release 1.1's sign-off figures (row release-12j in
 | latency, input register to output register | constant, <= 8 cycles | 7 cycles, asserted on every beat | 7 cycles |
 | coverage | >= 90% lines and branches | 99.6% lines, 99.6% branches | 99.5% lines, 99.3% branches |
 | mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20) | 86.7% (26 of 30), 95% (19 of 20) |
-| synthesized cells | estimate 48,000; bar 96,000 logic cells | 91,298 with buffers | 95,494 with buffers, 88,537 logic cells (sign-off size check) |
-| SLVT share | <= 35% of cells | 29.5% of 91,264 placed cells (1.0: 27.9% of 96,443) (`make final-figures`) | 27.0% of synthesized cells |
+| synthesized cells | estimate 48,000; bar 96,000 logic cells | 91,298 with buffers | 97,064 with buffers, 89,990 logic cells (sign-off size check on the joined netlist) |
+| SLVT share | <= 35% of cells | 29.5% of 91,264 placed cells (1.0: 27.9% of 96,443) (`make final-figures`) | 30.5% of synthesized cells |
 | outline, fixed at RTL freeze | die <= 34,538 um2 | die 227.61 x 151.74 um (34,537.5 um2); 56.1% after the flow (1.0: 57.1%) | same die; 57.2% at floorplan |
 | scan shift through every chain (`make netsim-scan`) | 16 chains pass | 16 of 16 on the final netlist, with the tracer of 14c84ca | not reached |
 | no control output unknown after reset (`make netsim-xcheck`) | 11 outputs known | 11 of 11 on the final netlist | not reached |
@@ -58,8 +62,9 @@ table gives release 1.1's sign-off figures (row release-12j in
 | floorplan and scan targets (`scripts/check_floorplan.tcl`) | pass | all items pass | all items pass (CI) |
 
 The main column's bench figures come from `signoff run --only
-lock,design,bench,coverage,mutants` at commit 4b18adc, the synthesis and
-placement figures from run "Record and update fixes".
+lock,design,bench,coverage,mutants` at commit 4b18adc (the bench of
+d883bee passes too), the layout figures from run "Record and update
+fixes" at ae4e3a6; none of them comes from a sign-off run.
 
 Macro timing and power rest on typical-only macro views and are
 estimates.
@@ -126,17 +131,20 @@ list; it is empty, since release 1.1 has nothing open at sign-off and no
 sign-off run of main has been made. These misses and weaknesses stay
 listed:
 
-- Main's layout is not signed off (run "Record and update fixes"). The
-  lanes' RTL did not change, but synthesis maps them differently whenever
-  other modules change (12,760 cells a lane at 71e7201 and 4b18adc, 13,223
-  at 77c4be0, 13,387 at f4a598f; the same RTL gives the same netlist), and
-  the slower mapping puts 30 cells of stage-5 logic on the worst lane paths:
-  -109.5 ps at placement, where 77c4be0's lanes had +27 ps. The tree
-  stage's repair got to -115.5 ps in 750 passes with 2,211 failing
-  endpoints, and the run was stopped. A tighter delay target for ABC left
-  the netlist as it was. Next: synthesize the lanes apart from the rest, so
-  that their mapping no longer follows other modules, or give stage 5 the
-  margin that one mapping's loss needs; then the full run and sign-off.
+- Main's layout is not signed off (run "Record and update fixes"). In the
+  block's netlist the lanes' mapping moved with every change elsewhere
+  (12,760 cells a lane at 4b18adc, stage 5 -79 ps before placement), so a
+  lane is now synthesized alone (13,268 cells, +202 ps) and joined into
+  the netlist (ae4e3a6). At ae4e3a6's placement every lane's own paths
+  pass; the global-route stage's repair ended at -70.3 ps with 29 failing
+  endpoints, nearly all on the update engine's sum scan, whose layer
+  compare hung on the engine's widely used `layer` register. Commit d883bee
+  gives the scan its own copy; no run has laid it out. Also left at that
+  placement: `u_input/s0_first` into the lanes' stage 1 (-103.5 ps before
+  repair).
+  The joined synthesized netlist passed sign-off's size check (89,990
+  logic cells) and all 12 bench runs of its gate simulation (`signoff
+  run --only gatesim`, 12 of 13 items; the final netlist did not exist).
 - Idle power of main is not measured. The last base had 14.84% (0.16
   points of margin); the 27 spare gates take an estimated 0.06 to 0.11
   points of it (from the cells' data). The control registers of the record
