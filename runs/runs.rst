@@ -277,7 +277,7 @@ standard-cell area that the flow reports.
    * - release-12m
      - 9ea7446, a97a74a
      - 12
-     - GDS at 9ea7446; the ECO stage's routing stopped (13 violations after releasing a 58-pin neighbour); ECO stage onward again at a97a74a, sign-off stopped on nets named as cells (spare_gate_*_hi, *_en)
+     - GDS at 9ea7446; the ECO stage's routing stopped (13 violations after releasing a 58-pin neighbour); ECO stage onward again at a97a74a, sign-off stopped on nets named as cells (``spare_gate_*_hi``, ``*_en``)
      - 91,298
      - +14.7
      - 0
