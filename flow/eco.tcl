@@ -28,9 +28,38 @@ if {$eco_step eq "extract"} {
 }
 
 # port budgets follow the built tree
-set ::clock_tree_built 1
-source $::env(DMAP_SDC)
-set_propagated_clock [all_clocks]
+# Sign-off holds scan_en constant in both of its modes (0 in func, 1 in
+# shift: constraints, modes), so it times no path from that port. The
+# flow's constraints leave scan_en free, so that the earlier stages repair
+# hold on the shift paths; this stage judges and repairs setup as sign-off
+# does and leaves out setup from scan_en, whose clock-gate enables read
+# -2.2 ps at d883bee once the port budgets followed the extracted tree.
+# Hold from scan_en stays in.
+proc eco_constraints {} {
+  set ::clock_tree_built 1
+  uplevel #0 [list source $::env(DMAP_SDC)]
+  set_propagated_clock [all_clocks]
+  set_false_path -setup -from [get_ports scan_en]
+}
+eco_constraints
+
+# The constraints that this stage writes for the later stages are the
+# flow's own, without the line above.
+proc write_flow_sdc {file} {
+  write_sdc -no_timestamp $file
+  set in [open $file]
+  set text [read $in]
+  close $in
+  set line "set_false_path -setup\\\n    -from \[get_ports {scan_en}\]\n"
+  set first [string first $line $text]
+  if {$first < 0 || $first != [string last $line $text]} {
+    utl::error FLW 934 "eco: $file does not hold the stage's scan_en setup exclusion exactly once"
+  }
+  set text [string replace $text $first [expr {$first + [string length $line] - 1}]]
+  set out [open $file w]
+  puts -nonewline $out $text
+  close $out
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
@@ -269,6 +298,49 @@ proc vt_swap {block target rounds} {
     utl::info FLW 929 [format "eco: Vt round %d, %d cells swapped, setup %.1f ps" \
       $round [llength $insts] [sta::worst_slack -max]]
   }
+  if {[sta::worst_slack -max] < 0} {
+    set swapped [dict merge $swapped [register_vt_swap $block]]
+  }
+  return $swapped
+}
+
+# What the data cells' flavours cannot mend, the registers at both ends of
+# each failing path may: a faster flop has a shorter clock-to-output and
+# setup time in the same layout, and its clock pin loads the tree about as
+# before. The update engine's sum scan, whose paths are SLVT from end to
+# end, missed by 1.9 ps as routed at d883bee, and its launching and
+# capturing flops in SLVT gave +7.9 ps with hold unchanged. A swap stays
+# only if the design's worst hold keeps the ECO's hold margin or gets no
+# worse. Clock gates and spare flops keep their cells.
+proc register_vt_swap {block} {
+  set registers {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    foreach pin [list [get_property $path_end startpoint] [get_property $path_end endpoint]] {
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set master [$inst getMaster]
+      if {[$master isSequential] && ![string match ICG* [$master getName]] && ![spare_cell $inst]
+          && [faster_master $master] ne "NULL"} {
+        dict set registers [$inst getName] $inst
+      }
+    }
+  }
+  set swapped {}
+  foreach inst [dict values $registers] {
+    set master [$inst getMaster]
+    set hold_before [sta::worst_slack -min]
+    swap_master $inst [faster_master $master]
+    if {[sta::worst_slack -min] < min($hold_before, $::env(DMAP_ECO_HOLD_MARGIN))} {
+      swap_master $inst $master
+      continue
+    }
+    dict set swapped [$inst getName] [[$inst getMaster] getName]
+  }
+  utl::info FLW 933 [format "eco: %d of %d registers on failing paths swapped to a faster flavour, setup %.1f ps" \
+    [dict size $swapped] [dict size $registers] [sta::worst_slack -max]]
   return $swapped
 }
 
@@ -396,7 +468,7 @@ proc eco_finish {block rerouted added resized swapped before eco_start} {
   # The make target is 5_2_eco.odb, so it gets its name only once the fill
   # below has been written too.
   write_db $::env(RESULTS_DIR)/5_2_eco.tmp.odb
-  write_sdc -no_timestamp $::env(RESULTS_DIR)/5_2_eco.sdc
+  write_flow_sdc $::env(RESULTS_DIR)/5_2_eco.sdc
 
   # fill, as the stock fill stage does on the routed database
   filler_placement $::env(FILL_CELLS)
@@ -445,8 +517,7 @@ print_figures "as routed" [figures]
 set aligned [align_cfg_clock $block]
 if {[dict size $aligned] > 0} {
   # the port budgets follow the new arrival
-  source $::env(DMAP_SDC)
-  set_propagated_clock [all_clocks]
+  eco_constraints
 }
 set before [figures]
 print_figures before $before
@@ -603,7 +674,7 @@ if {!$repair_design && !$repair_setup && !$repair_hold} {
 file delete $::env(RESULTS_DIR)/5_2_eco_nets.txt
 if {[llength $rerouted] > 0} {
   write_db $::env(RESULTS_DIR)/5_2_eco_patched.odb
-  write_sdc -no_timestamp $::env(RESULTS_DIR)/5_2_eco_patched.sdc
+  write_flow_sdc $::env(RESULTS_DIR)/5_2_eco_patched.sdc
   set state [open $state_file w]
   puts $state "# written by flow/eco.tcl for its finish step"
   foreach name {rerouted added resized swapped before eco_start} {
