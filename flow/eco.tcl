@@ -226,6 +226,70 @@ proc split_loads {block} {
 }
 set split_buffer BUFx6f_ASAP7_75t_L
 
+# Sign-off holds register clock pins to 60 ps of slew at the typical corner,
+# which this stage does not load. A clock pin over the same figure at the
+# slow corner, where slews run about a tenth higher, goes behind a clock
+# buffer of its own, placed among its group of pins. At d883bee two leaf nets
+# of the descriptor unit reached registers 60 um from their buffers: 10
+# clock pins read 61.3 to 81.7 ps at sign-off's typical corner (68.3 to 85.4
+# at the slow one), and the next ones 57.8 ps at the slow corner.
+set clock_slew_limit 60
+set clock_buffer $::env(CTS_BUF_LIST)
+
+# nets with register clock pins over the limit: net name -> {net pins}
+proc clock_slew_violations {} {
+  set nets {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $::clock_slew_limit} {
+      set net [get_nets -of_objects $pin]
+      set key [get_full_name $net]
+      if {![dict exists $nets $key]} {
+        dict set nets $key [list $net {}]
+      }
+      lassign [dict get $nets $key] net pins
+      dict set nets $key [list $net [concat $pins [list $pin]]]
+    }
+  }
+  return $nets
+}
+
+proc split_clock_loads {block violations} {
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  dict for {net_name entry} $violations {
+    lassign $entry net pins
+    set loads {}
+    foreach pin $pins {
+      set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    foreach group [cluster $loads 20] {
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+      set name eco_clkbuf_$count
+      insert_buffer -buffer_cell $::clock_buffer -net $net \
+        -load_pins [lmap load $group {lindex $load 0}] \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
+      # insert_buffer may number the names that it is given, so the new
+      # net and buffer are found from the first clock pin
+      set first [lindex $group 0 0]
+      set new_net [[[sta::sta_to_db_inst [$first instance]] findITerm [get_property $first lib_pin_name]] getNet]
+      $new_net setSigType CLOCK
+      set buffer ""
+      foreach iterm [$new_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set buffer [[$iterm getInst] getName]
+        }
+      }
+      utl::info FLW 935 [format "eco: %d clock pins of %s behind %s on %s at (%.1f, %.1f)" \
+        [llength $group] $net_name $buffer [$new_net getName] $x $y]
+      incr count
+    }
+  }
+  return $count
+}
+
 # The Vt flavours of an ASAP7 cell share one layout: same size, same pin
 # shapes. Swapping a cell on a failing path to a faster flavour therefore
 # moves nothing and reroutes nothing, and the extracted parasitics stay
@@ -525,6 +589,13 @@ print_figures before $before
 # Slew and capacitance are sign-off limits. The fanout limit is the flow's
 # own pre-route target (flow/post_cts.tcl) and is only reported here.
 set repair_design [expr {[any_failing $before 4] || [any_failing $before 5]}]
+set clock_slews [clock_slew_violations]
+set clock_pins_over 0
+dict for {name entry} $clock_slews {
+  incr clock_pins_over [llength [lindex $entry 1]]
+}
+utl::info FLW 936 [format "eco: %d register clock pins on %d nets over %s ps of slew at the slow corner" \
+  $clock_pins_over [dict size $clock_slews] $clock_slew_limit]
 set repair_setup [any_failing $before 1]
 set repair_hold [expr {[sta::worst_slack -min] < $eco_hold_margin}]
 
@@ -562,7 +633,7 @@ if {$repair_hold && !$repair_design} {
 }
 set swapped [dict merge $aligned $swapped]
 
-if {!$repair_design && !$repair_setup && !$repair_hold} {
+if {!$repair_design && !$repair_setup && !$repair_hold && [dict size $clock_slews] == 0} {
   utl::info FLW 921 [format "eco: %d cells changed Vt flavour, nothing else to repair, the routing stays as it is" \
     [dict size $swapped]]
   set added {}
@@ -580,6 +651,9 @@ if {!$repair_design && !$repair_setup && !$repair_hold} {
   read_parasitics
 
   # repairs
+  if {[dict size $clock_slews] > 0} {
+    split_clock_loads $block $clock_slews
+  }
   if {$repair_design} {
     repair_design_helper
     split_loads $block
