@@ -11,9 +11,11 @@ COLOURS = {
     "u_stats": (30, 130, 110), "u_update": (110, 220, 180),
 }
 OTHER = (150, 150, 150)
-# spare cells (spare_NNN_*), each drawn as a mark three pixels wide so that
-# the clusters show at the picture's scale; spares that an ECO uses (inputs
-# off their tie net) in red
+# spare cells (spare_NNN_*, spare_gate_*), each drawn as a mark three pixels
+# wide so that the clusters show at the picture's scale; spares that an ECO
+# uses (inputs off their tie net) in red. The spare clock gates and their
+# enable flops take their enables and data from each other by design and
+# are drawn as unused.
 SPARE = (0, 0, 0)
 SPARE_USED = (255, 0, 0)
 MACRO = (70, 70, 70)
@@ -65,7 +67,7 @@ def main(database_path, image_path, width):
         fill(instance.getBBox(), COLOURS.get(unit, OTHER))
     mark = int(1.5 / scale) + 1
     for instance in spares:
-        used = any(iterm.isInputSignal() and iterm.getNet() is not None
+        used = not instance.getName().startswith("spare_gate") and any(iterm.isInputSignal() and iterm.getNet() is not None
                    and iterm.getMTerm().getName() not in ("CLK", "SE", "SI")
                    and not iterm.getNet().getName().endswith("_lo")
                    for iterm in instance.getITerms())
