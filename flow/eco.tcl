@@ -255,35 +255,38 @@ proc clock_slew_violations {} {
 
 proc split_clock_loads {block violations} {
   set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::clock_buffer]
   set count 0
   dict for {net_name entry} $violations {
     lassign $entry net pins
+    set dbnet [sta::sta_to_db_net $net]
     set loads {}
     foreach pin $pins {
       set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
       lassign [$iterm getAvgXY] found x y
-      lappend loads [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      lappend loads [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
+    # The buffer is made in the database, as the tree stage's splits are:
+    # insert_buffer stopped in the legaliser here (SIGFPE in
+    # Opendp::pointOffMacro). The legalisation below places it.
     foreach group [cluster $loads 20] {
       set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
       set name eco_clkbuf_$count
-      insert_buffer -buffer_cell $::clock_buffer -net $net \
-        -load_pins [lmap load $group {lindex $load 0}] \
-        -location [list $x $y] -buffer_name $name -net_name ${name}_net
-      # insert_buffer may number the names that it is given, so the new
-      # net and buffer are found from the first clock pin
-      set first [lindex $group 0 0]
-      set new_net [[[sta::sta_to_db_inst [$first instance]] findITerm [get_property $first lib_pin_name]] getNet]
+      set buffer [odb::dbInst_create $block $master $name]
+      set new_net [odb::dbNet_create $block ${name}_net]
       $new_net setSigType CLOCK
-      set buffer ""
-      foreach iterm [$new_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set buffer [[$iterm getInst] getName]
-        }
+      $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $dbnet
+      [$buffer findITerm Y] connect $new_net
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $new_net
       }
-      utl::info FLW 935 [format "eco: %d clock pins of %s behind %s on %s at (%.1f, %.1f)" \
-        [llength $group] $net_name $buffer [$new_net getName] $x $y]
+      utl::info FLW 935 [format "eco: %d clock pins of %s behind %s at (%.1f, %.1f)" \
+        [llength $group] $net_name $name $x $y]
       incr count
     }
   }
