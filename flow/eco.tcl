@@ -654,9 +654,6 @@ if {!$repair_design && !$repair_setup && !$repair_hold && [dict size $clock_slew
   read_parasitics
 
   # repairs
-  if {[dict size $clock_slews] > 0} {
-    split_clock_loads $block $clock_slews
-  }
   if {$repair_design} {
     repair_design_helper
     split_loads $block
@@ -667,6 +664,12 @@ if {!$repair_design && !$repair_setup && !$repair_hold && [dict size $clock_slew
   if {[sta::worst_slack -min] < $eco_hold_margin} {
     source $::env(DMAP_FLOW)/hold_repair.tcl
     repair_hold_by_class $eco_hold_margin $eco_hold_margin
+  }
+  # The clock buffers come last: nets that the database gains outside the
+  # resizer leave the parasitics inconsistent for any later timing query
+  # here (EST-0104), and the finish step times them from a new extraction.
+  if {[dict size $clock_slews] > 0} {
+    split_clock_loads $block $clock_slews
   }
 
   # Only new and resized cells may move. Every other placed cell is locked
