@@ -532,6 +532,27 @@ proc eco_finish {block rerouted added resized swapped before eco_start} {
     utl::error FLW 924 "eco: routing is not clean, see $::env(REPORTS_DIR)/5_2_eco_antennas.log"
   }
 
+  # figures after. New wires and clock buffers can take hold below the
+  # margin (a buffer ahead of ten registers of the descriptor unit took
+  # -14.2 ps at the fast corner at e2da38c); slower flavours of the cells on
+  # those paths mend it with no new routing.
+  set extracted 0
+  if {[llength $rerouted] > 0} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_parasitics
+    set extracted 1
+    set after [figures]
+    print_figures after $after
+    if {[sta::worst_slack -min] < $::env(DMAP_ECO_HOLD_MARGIN)} {
+      set slowed [hold_vt_swap $block $::env(DMAP_ECO_HOLD_MARGIN) 4]
+      set swapped [dict merge $swapped $slowed]
+      lappend resized {*}[dict keys $slowed]
+      set after [figures]
+      print_figures "after hold Vt swap" $after
+    }
+  }
+
   # The make target is 5_2_eco.odb, so it gets its name only once the fill
   # below has been written too.
   write_db $::env(RESULTS_DIR)/5_2_eco.tmp.odb
@@ -542,13 +563,8 @@ proc eco_finish {block rerouted added resized swapped before eco_start} {
   check_placement
   write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 
-  # figures after
-  if {[llength $rerouted] > 0} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    read_parasitics
-    set after [figures]
-    print_figures after $after
+  if {$extracted} {
+    # figures above
   } elseif {[dict size $swapped] > 0} {
     set after [figures]
     print_figures after $after
