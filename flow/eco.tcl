@@ -551,6 +551,35 @@ proc eco_finish {block rerouted added resized swapped before eco_start} {
       set after [figures]
       print_figures "after hold Vt swap" $after
     }
+    # A clock buffer of the slew repair takes its slow edge from the long
+    # wire ahead of it (52 ps at the fast corner at e2da38c), and its
+    # registers capture that much later. Where hold still misses, each such
+    # buffer takes a faster flavour if that raises the worst hold and keeps
+    # setup at the margin or no worse.
+    if {[sta::worst_slack -min] < 0} {
+      foreach name $added {
+        set inst [$block findInst $name]
+        if {![string match eco_clkbuf_* $name] || $inst eq "NULL"
+            || [faster_master [$inst getMaster]] eq "NULL"} {
+          continue
+        }
+        set master [$inst getMaster]
+        set hold_before [sta::worst_slack -min]
+        set setup_before [sta::worst_slack -max]
+        swap_master $inst [faster_master $master]
+        if {[sta::worst_slack -min] <= $hold_before
+            || [sta::worst_slack -max] < min($setup_before, $::env(SETUP_SLACK_MARGIN))} {
+          swap_master $inst $master
+          continue
+        }
+        dict set swapped $name [[$inst getMaster] getName]
+        lappend resized $name
+        utl::info FLW 937 [format "eco: %s to %s, hold %.1f ps" $name [[$inst getMaster] getName] \
+          [sta::worst_slack -min]]
+      }
+      set after [figures]
+      print_figures "after the clock buffers' flavour" $after
+    }
   }
 
   # The make target is 5_2_eco.odb, so it gets its name only once the fill
