@@ -6,10 +6,11 @@ if {[info exists ::env(DMAP_ECO_INPUT)]} {
   set eco_input $::env(DMAP_ECO_INPUT)
 }
 set eco_sdc [expr {$eco_input eq "5_2_route" ? "5_1_grt.sdc" : "$eco_input.sdc"}]
-# Steps: extract (parasitics of the routed database), repair, and finish,
-# which after a repair with new cells reads flow/eco_route.py's database.
+# Steps: extract (parasitics of the routed database), repair, and after a
+# repair with new cells finish_extract and finish, which read
+# flow/eco_route.py's database.
 set eco_step [expr {[info exists ::env(DMAP_ECO_STEP)] ? $::env(DMAP_ECO_STEP) : "repair"}]
-if {$eco_step eq "finish"} {
+if {$eco_step in {finish finish_extract}} {
   load_design 5_2_eco_routed.odb 5_2_eco_patched.sdc
 } else {
   load_design $eco_input.odb $eco_sdc
@@ -17,11 +18,13 @@ if {$eco_step eq "finish"} {
 
 # Extraction rewrites the wires that it reads (one net went from 707 wire
 # segments to 147), and the router then found violations all over the old
-# routing. The first parasitics therefore come from a session of their own,
-# and this one extracts only once its databases are written.
+# routing. The parasitics therefore come from a session of their own, for
+# the routed database and again for the rerouted one: an extraction ahead
+# of the finish step's writes at 572fc81 left 11 wires and vias of its
+# database out of the GDS.
 set spef $::env(RESULTS_DIR)/5_2_eco.spef
 define_process_corner -ext_model_index 0 X
-if {$eco_step eq "extract"} {
+if {$eco_step in {extract finish_extract}} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   exit
@@ -538,8 +541,7 @@ proc eco_finish {block rerouted added resized swapped before eco_start} {
   # those paths mend it with no new routing.
   set extracted 0
   if {[llength $rerouted] > 0} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
+    # from the finish_extract step
     read_parasitics
     set extracted 1
     set after [figures]

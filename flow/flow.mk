@@ -182,6 +182,7 @@ $(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_RESULTS)/5_2_route.odb $(DMAP_ROOT)/flow/eco
 	    $(call flow_py,$(DMAP_ROOT)/flow/eco_route.py $(FLOW_RESULTS)/5_2_eco_patched.odb \
 	      $(FLOW_RESULTS)/5_2_eco_nets.txt $(FLOW_RESULTS)/5_2_eco_routed.odb $(FLOW_WORK)/eco/base,\
 	      NUM_CORES=$(FLOW_CORES)) && \
+	    $(call flow_tcl,$(DMAP_ROOT)/flow/eco.tcl,DMAP_ECO_STEP=finish_extract) && \
 	    $(call flow_tcl,$(DMAP_ROOT)/flow/eco.tcl,DMAP_ECO_STEP=finish); \
 	  fi ) 2>&1 | tee $(FLOW_LOGS)/5_2_eco.log
 
