@@ -422,20 +422,6 @@ proc slower_master {master} {
   return [[ord::get_db] findMaster $stem[dict get {SL L L R} $vt]]
 }
 
-# the buffer or inverter that drives a register's clock pin, or NULL
-proc leaf_clock_buffer {inst} {
-  set clock [$inst findITerm CLK]
-  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
-    return NULL
-  }
-  foreach iterm [[$clock getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
 proc swap_master {inst master} {
   replace_cell [sta::find_instance [$inst getName]] [lindex [get_lib_cells [$master getName]] 0]
 }
@@ -595,58 +581,6 @@ proc eco_finish {block rerouted added resized swapped before eco_start} {
       }
       set after [figures]
       print_figures "after the clock buffers' flavour" $after
-    }
-    # Where hold is still under the margin, the leaf clock buffers of the
-    # worst hold path change flavour, one step at a time: the launching
-    # register's slower, the capturing register's faster, each kept only if
-    # the worst hold rises and setup keeps the margin or gets no worse.
-    # At 1257b21 the scan path into a register behind the slew repair's
-    # buffer still had 0.0 ps at the fast corner.
-    set leaf_swaps 0
-    for {set round 1} {$round <= 6 && [sta::worst_slack -min] < $::env(DMAP_ECO_HOLD_MARGIN)} {incr round} {
-      set worst_end ""
-      foreach path_end [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1] {
-        if {$worst_end eq "" || [get_property $path_end slack] < [get_property $worst_end slack]} {
-          set worst_end $path_end
-        }
-      }
-      set changed 0
-      foreach {side step} {startpoint slower endpoint faster} {
-        set pin [get_property $worst_end $side]
-        if {[get_property $pin is_port]} {
-          continue
-        }
-        set buffer [leaf_clock_buffer [sta::sta_to_db_inst [$pin instance]]]
-        if {$buffer eq "NULL" || [spare_cell $buffer]} {
-          continue
-        }
-        set master [$buffer getMaster]
-        set other [expr {$step eq "slower" ? [slower_master $master] : [faster_master $master]}]
-        if {$other eq "NULL"} {
-          continue
-        }
-        set hold_before [sta::worst_slack -min]
-        set setup_before [sta::worst_slack -max]
-        swap_master $buffer $other
-        if {[sta::worst_slack -min] <= $hold_before
-            || [sta::worst_slack -max] < min($setup_before, $::env(SETUP_SLACK_MARGIN))} {
-          swap_master $buffer $master
-          continue
-        }
-        dict set swapped [$buffer getName] [$other getName]
-        lappend resized [$buffer getName]
-        incr leaf_swaps
-        set changed 1
-        utl::info FLW 938 [format "eco: leaf clock buffer %s to %s, hold %.1f ps" \
-          [$buffer getName] [$other getName] [sta::worst_slack -min]]
-      }
-      if {!$changed} {
-        break
-      }
-    }
-    if {$leaf_swaps > 0} {
-      set after [figures]
-      print_figures "after the leaf clock buffers' flavour" $after
     }
   }
 
