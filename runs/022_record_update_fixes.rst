@@ -184,12 +184,120 @@ synthesized netlist was checked on its own: sign-off's size check passes
 all 12 bench runs (``signoff run --only gatesim``: 12 of 13 items, the
 final netlist missing).
 
+The layout run of d883bee
+-------------------------
+
+``make signoff SIGNOFF_FLAGS=--record FLOW_CORES=8`` on a clean checkout of
+11e075b (d883bee's RTL and flow; the commits between them change documents
+only), started 09:57. Stage times from the flow's logs: global placement 5
+min, tree stage 15 min, global route 14 min, detailed route 1 h 51 min
+(33.9 GB peak).
+
+Placement (slow corner, placement parasitics, before any repair): -41.4 ps,
+63 failing endpoints, 38 of them from ``u_input/s0_first`` into the lanes'
+stage 1 (-103.5 ps at ae4e3a6), 19 inside the update engine (-24.2 ps,
+``scan_layer`` into ``scan_bin2``) and 6 from the record writer into the
+statistics unit (-14.0 ps). The tree stage's repair ended at -6.6 ps; its
+hold repair left one endpoint, ``spare_006_flop_0/SE`` from ``scan_en``
+(-45.8 ps; the spare gate's branch reaches its flop 64 ps after the mean
+register arrival), which global routing's repair mended (+5.4 ps). Global
+route: no overflow (M2 48.5%, M3 33.5%), repair ended at -27.7 ps with 7
+endpoints, all on the sum scan::
+
+    final | 5 | 917 | 475 | 37 | 188 | +0.3% | -27.666 | -24054.7 | -116.4 | 7 | u_update/scan_bin1[16]
+
+The worst path runs from ``scan_word_index`` through the slot bound
+(``3 * scan_word_index + s < record_headers``), the slot mux and the
+four-operand adder: 24 cells, all SLVT. Detailed routing went 32,957,
+4,262, 2,913, 73, 5, 5 and 0 violations.
+
+ECO stage, first attempt (11e075b). As routed, func mode on the stage's
+own extraction: setup -1.9 ps on two endpoints (``scan_bin1[16]``,
+``scan_bin2[18]``), hold +0.3 ps at the fast corner. In the flow's view,
+with ``scan_en`` free, the clock-gate enables from ``scan_en`` read -2.2
+ps once the port budgets followed the extracted tree. A Vt round found no
+faster flavour on the failing paths, so the resizer ran with new routing:
+its estimate went from -2.2 to -15.9 ps, and the router left 6 violations
+on the 264 nets it rerouted, so the stage stopped (FLW FAIL in
+``flow/eco_route.py``).
+
+Fix (e8159d9): once the data cells have no faster flavour, the registers
+at both ends of a failing path may take one (same layout, no new
+routing), kept only if the design's worst hold stays at the stage's margin
+or no worse; and the stage judges setup as sign-off does, without paths
+from ``scan_en``, which sign-off holds constant in both modes. Result: 26
+data cells and 3 registers swapped, setup +7.9 ps, hold +13.9 (slow) and
++4.0 ps (fast), routing unchanged. Sign-off of that database (e8159d9):
+SIGNOFF FAIL on one check, clocks: slew at the typical corner 81.7 ps
+(limit 60) on 10 of 9,541 clock pins, the registers of two leaf nets of
+the descriptor unit 60 um from their buffers (the tree stage's split had
+moved the far half of one of them, but the near half lay as far). Every
+other check passed, slack 42 of 42.
+
+Fix (08a15e8, c3149b3, e2da38c): the ECO stage puts register clock pins
+over 60 ps of slew at the slow corner (where slews run about a tenth above
+the typical ones; the next pins read 57.8 ps) behind a clock buffer of
+their own among them, and routes the changed nets. ``insert_buffer``
+stopped in the legaliser on the routed database (SIGFPE in
+``Opendp::pointOffMacro``, 08a15e8), so the buffers are made in the
+database as the tree stage's splits are (c3149b3); made before the
+resizer's repairs they left its parasitics inconsistent (EST-0104), so
+they come after them (e2da38c). At e2da38c: two buffers, ``eco_clkbuf_0``
+at (33.9, 43.1) and ``eco_clkbuf_1`` at (152.3, 60.8), 4 nets rerouted
+with no violation; but hold fell to -14.2 ps at the fast corner (2
+endpoints) and -0.3 ps at the slow one. Sign-off's slack check, run on
+that database before the run was stopped for the next one, agreed::
+
+    fail hold/func/FF: -0.014176 ns, u_desc/p1_base[21]$_DFF_P_/QN to u_desc/p1_base[53]$_DFF_P_/SI; 2 of 20251 endpoints miss
+    fail hold/func/SS: -0.000264 ns, the same path
+
+The new buffer takes its edge from the 60 um wire ahead of it and
+delays its registers by 52 ps at the fast corner, while the scan chain's
+previous register, on a buffer of the tree stage's split, is not delayed.
+Fixes: after the new routing has been extracted, hold below the margin is
+mended by slower flavours (572fc81: 4 cells, fast-corner hold -14.2 to
+-3.1 ps, the stage's own extraction), and a clock buffer of the slew
+repair may then take a faster flavour where hold still misses (1257b21).
+
+The run at 1257b21 (rel-24g) reached hold 0.0 ps at the fast corner in
+the stage's figures once ``eco_clkbuf_0`` took the SLVT flavour, but its
+finish step still extracted ahead of its writes; it was stopped, and
+3f5cdcb extracts the rerouted database in a session of its own (step
+``finish_extract``). A further step, leaf clock buffers of the worst hold
+path in another flavour (4208ca6, rel-24i), took hold to +2.7 ps after
+one swap and then stopped with SIGSEGV (a timing path read after a change
+on it); it was reverted (cdfa100).
+
+Sign-off of 3f5cdcb (rel-24h): ``make signoff SIGNOFF_FLAGS=--record
+FLOW_CORES=8`` on a clean checkout of 3f5cdcb, with the build folder of
+the 11e075b run up to the routed database (every earlier stage up to
+date), so the ECO stage, the finish and the sign-off ran anew. ECO stage:
+26 data cells and 3 registers to a faster flavour (setup), 4 of the
+cfg_clk chain's buffers changed (+11.6 to -0.2 ps), two clock buffers
+(``eco_clkbuf_0``, ``eco_clkbuf_1``) for 10 register clock pins, 4 nets
+rerouted with no violation, then 4 cells to a slower flavour and
+``eco_clkbuf_0`` to SLVT (hold at FF -14.2, -3.1, 0.0 ps in the stage's
+figures). SIGNOFF PASS, 27 checks::
+
+    setup/func/SS  +7.869 ps  u_update/scan_word_index[1]$_DFFE_PP_/QN to u_update/scan_bin1[16]$_SDFFE_PP0P_/D
+    hold/func/FF   +0.006 ps  u_desc/p1_base[21]$_DFF_P_/QN to u_desc/p1_base[53]$_DFF_P_/SI
+    hold/func/SS  +14.2 ps, hold/func/TT +10.4 ps; setup TT +120.1 ps, FF +172.7 ps
+    clock-pin slew at TT 53.3 ps (at most 60); port skew core_clk 29.6 ps at SS (at most 50)
+    static drop VDD 1.19%, VSS 1.22%; drc, lvs, routing, equiv, rtl, crossings, gatesim 24 of 24 pass
+
+The hold path at FF has no margin left: its capture register sits behind
+the ECO stage's clock buffer, fed by a 60 um wire, and its launch register
+behind the tree stage's split buffer.
+
 Not done
 --------
 
-- A layout of d883bee, its sign-off, the power ratios, and the scan and
-  four-state runs on its netlist.
-- ``u_input/s0_first`` into the lanes' stage 1 was -103.5 ps at ae4e3a6's
-  placement; the repair passed it, but how much margin it keeps after
-  routing is not known.
-
+- The project's scripts after sign-off (scan shift, four-state check,
+  final figures, clock report, power reports, spare report), the
+  ``--release`` run and the views, on rel-24h's database.
+- The tree stage's split of a far leaf group (the cause of the clock
+  buffers in the ECO stage) is not changed, so the hold path above keeps
+  no margin.
+- ``u_input/s0_first`` into the lanes' stage 1 was -41.4 ps at this run's
+  placement (before repair) and passes at sign-off; its margin there was
+  not read.

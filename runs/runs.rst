@@ -346,3 +346,87 @@ standard-cell area that the flow reports.
      - 2,790 (80% of the second optimization pass)
      - --
      - Record and update fixes
+   * - rel-24c
+     - 11e075b (RTL of d883bee)
+     - 12
+     - ECO stage stopped: the resizer's reroute left 6 violations
+     - 96,504
+     - -1.9 (as routed, func)
+     - -2.7
+     - 0
+     - 0
+     - 0
+     - 20,135 (with macros)
+     - Record and update fixes
+   * - rel-24d
+     - e8159d9 (same routed database)
+     - 12
+     - SIGNOFF FAIL: clocks (slew 81.7 ps at TT on 10 pins)
+     - 96,504
+     - +7.9
+     - 0
+     - 0
+     - 0
+     - 0
+     - 20,135 (with macros)
+     - Record and update fixes
+   * - rel-24e
+     - e2da38c (same routed database)
+     - 12
+     - sign-off stopped after slack: hold -14.2 ps at FF (2 endpoints)
+     - 96,506
+     - +7.9
+     - 0
+     - 2
+     - 0
+     - 0
+     - --
+     - Record and update fixes
+   * - rel-24f
+     - 572fc81 (same routed database)
+     - 12
+     - sign-off stopped after drc: slack (hold -3.1 ps at FF, 1 endpoint), lvs and drc failed (11 shapes of the database missing from the GDS; M2 and M3 corner spacing and V1 enclosure, thousands of markers) after an extraction ahead of the finish step's writes
+     - 96,506
+     - +7.9
+     - 0
+     - 1
+     - 0
+     - 0
+     - --
+     - Record and update fixes
+   * - rel-24g
+     - 1257b21 (same routed database)
+     - 12
+     - ECO stage: hold 0.0 ps at FF after the clock buffer's flavour; stopped in the finish stage for rel-24h (the same extraction fault as rel-24f)
+     - 96,506
+     - +7.9
+     - 0
+     - 0
+     - 0
+     - 0
+     - --
+     - Record and update fixes
+   * - rel-24h
+     - 3f5cdcb (same routed database)
+     - 12
+     - SIGNOFF PASS (27 checks): setup +7.9 ps SS, hold +0.006 ps FF
+     - 96,506
+     - +7.9
+     - 0
+     - 0
+     - 0
+     - 0
+     - --
+     - Record and update fixes
+   * - rel-24i
+     - 4208ca6 (same routed database)
+     - 12
+     - ECO stage stopped with SIGSEGV in the leaf clock buffer step (reverted in cdfa100)
+     - 96,506
+     - +7.9
+     - 0
+     - 0
+     - 0
+     - 0
+     - --
+     - Record and update fixes

@@ -11,43 +11,43 @@ OpenROAD-flow-scripts with the project's own floorplan, power grid, scan and
 repair hooks.
 
 Status: release 1.1 (commit 872ac8c, tag `release-1.1`) is the last
-signed-off release, and release 1.0 stays buildable at tag `release-1.0`.
+released layout, and release 1.0 stays buildable at tag `release-1.0`.
 Main mends two functional faults found after release 1.1: a record opened
 at a later REC group of a slot whose first REC group passed with
 RECORD_EN clear, and an update rule that settled where a bin's LLRs
 average its nominal centre rather than at the calibrated factor
 (specification, "Record" and "Update engine"; design review F1 and F2).
-It also carries release 1.2's spare cells, now with a clock gate for a
-few neighbouring clusters, and synthesizes a lane alone (specification,
-"Synthesis"). Main's RTL passes its bench, coverage and mutants (`make ci`
-on a clean checkout of commit d883bee). Its layout is not signed off: the
-full run of commit ae4e3a6 (run "Record and update fixes") was stopped in
-the detailed router's second optimization pass (2,790 violations at 80%
-of it), so the ECO stage, sign-off and the project's scripts did not run,
-and commit
-d883bee's fix of the update engine's worst path has not been laid out
-(open items). The table gives release 1.1's sign-off figures (row
-release-12j in `runs/runs.rst`, `runs/signoff.csv` its record) and what
-main reached.
+It also carries release 1.2's spare cells, with a clock gate for a few
+neighbouring clusters, and synthesizes a lane alone (specification,
+"Synthesis"). Main's layout: `make signoff SIGNOFF_FLAGS=--record` of
+main's RTL (commit d883bee) through detailed routing, and the ECO stage
+of commit 3f5cdcb on that routed database, gave SIGNOFF PASS (27 checks pass; setup +7.9 ps at SS, hold +0.006 ps at FF; run
+"Record and update fixes", row rel-24h in `runs/runs.rst`,
+`runs/signoff.csv` its record). The project's own scripts after sign-off
+(scan shift, four-state check, final figures, clock report, power
+reports, spare report) have not run on it, and no `--release` run or
+views were made (open items). CI (`.ci/run`, empty HOME) passed on a
+clean checkout of commit e2da38c; the commits after it change the ECO
+stage, the layout picture script and documents.
 
 ## Targets and results
 
-| target | limit | release 1.1 (release-12j) | main (rel-24b, commit ae4e3a6) |
+| target | limit | release 1.1 (release-12j) | main (rel-24h, ECO stage of 3f5cdcb) |
 |---|---|---|---|
-| core_clk 1.0 GHz, cfg_clk 500 MHz, setup | slack >= 0 in func and shift, SS, TT and FF | +2.5 ps at SS (1.0: +16.6); +156.4 TT, +201.6 FF | -70.3 ps at SS after the global-route stage's repair (29 endpoints, on the sum scan that d883bee mends); detailed route not finished |
-| hold | slack >= 0 | +3.7 ps at FF, +10.1 TT, +17.4 SS (1.0: +6.1 FF, +21.3 SS) | +5.1 ps at FF after the global-route stage's repair (flow's estimate); detailed route not finished |
-| port budgets (det 400, hd 500, llr 650, axi 1000 ps) | met at sign-off | met | not reached |
-| registers on port paths against the mean clock arrival | within 5% of the period | 33.8 ps of 50 (core_clk), 3.4 ps of 100 (cfg_clk) (`make final-figures`) | not reached |
-| clock-pin slew at TT | <= 60 ps | 55.8 ps, clocks check passes (`make clock-report`) | spare flops 13.8 ps at the tree stage of f4a598f with the new spare gates (estimate); sign-off not reached |
-| core_clk register skew | well under 100 ps | 78.6 ps at SS, 62.5 ps at TT | not reached |
-| cfg_clk against core_clk, mean register arrival | within 10 ps at SS and TT | +1.0 ps at SS (349.0 against 348.0), +4.1 ps at TT (255.8 against 251.7); 1.0: +28.9 and +20.6 | not reached |
-| hold buffers | a few hundred, under 500 | 244 (243 HB4xp67 delay cells, 1 BUFx2): 230 on input ports, 9 functional, 5 scan shift (1.0: 4,994) | not reached |
-| slew, capacitance, fanout | Liberty and SDC limits | met at every corner | not reached |
-| static IR drop | <= 2% per rail | VDD 1.19%, VSS 1.22% | not reached |
-| DRC, LVS | no class beyond a stock block's; clean | both pass | not reached |
-| routing, antennas | clean | passes; global route 0 overflow, detailed route 0 violations | not reached |
-| equivalence, RTL comparison, crossings | proved | equiv, rtl and crossings pass | not reached |
-| bench on netlists (gatesim) | every run, random starts | 24 of 24 | not reached |
+| core_clk 1.0 GHz, cfg_clk 500 MHz, setup | slack >= 0 in func and shift, SS, TT and FF | +2.5 ps at SS (1.0: +16.6); +156.4 TT, +201.6 FF | +7.9 ps at SS; +120.1 TT, +172.7 FF (sign-off) |
+| hold | slack >= 0 | +3.7 ps at FF, +10.1 TT, +17.4 SS (1.0: +6.1 FF, +21.3 SS) | +0.006 ps at FF (no margin), +10.4 TT, +14.2 SS (sign-off) |
+| port budgets (det 400, hd 500, llr 650, axi 1000 ps) | met at sign-off | met | met (sign-off) |
+| registers on port paths against the mean clock arrival | within 5% of the period | 33.8 ps of 50 (core_clk), 3.4 ps of 100 (cfg_clk) (`make final-figures`) | 29.6 ps of 50 at SS (core_clk), 12.1 ps of 100 (cfg_clk) (sign-off port skew) |
+| clock-pin slew at TT | <= 60 ps | 55.8 ps, clocks check passes (`make clock-report`) | 53.3 ps, clocks check passes (sign-off) |
+| core_clk register skew | well under 100 ps | 78.6 ps at SS, 62.5 ps at TT | not measured on rel-24h |
+| cfg_clk against core_clk, mean register arrival | within 10 ps at SS and TT | +1.0 ps at SS (349.0 against 348.0), +4.1 ps at TT (255.8 against 251.7); 1.0: +28.9 and +20.6 | not measured on rel-24h |
+| hold buffers | a few hundred, under 500 | 244 (243 HB4xp67 delay cells, 1 BUFx2): 230 on input ports, 9 functional, 5 scan shift (1.0: 4,994) | not measured on rel-24h |
+| slew, capacitance, fanout | Liberty and SDC limits | met at every corner | met (sign-off electrical) |
+| static IR drop | <= 2% per rail | VDD 1.19%, VSS 1.22% | VDD 1.19%, VSS 1.22% |
+| DRC, LVS | no class beyond a stock block's; clean | both pass | both pass |
+| routing, antennas | clean | passes; global route 0 overflow, detailed route 0 violations | routing passes; global route 0 overflow, detailed route 0 violations |
+| equivalence, RTL comparison, crossings | proved | equiv, rtl and crossings pass | equiv, rtl and crossings pass |
+| bench on netlists (gatesim) | every run, random starts | 24 of 24 | 24 of 24 |
 | sustained rate (bench) | >= 3800 M RE-layers/s | 3836 | 3836 |
 | back-to-back one-PRB groups | no stall cycle | 0 stall cycles (bench `test=short_groups`) | 0 stall cycles |
 | latency, input register to output register | constant, <= 8 cycles | 7 cycles, asserted on every beat | 7 cycles |
@@ -56,15 +56,14 @@ main reached.
 | synthesized cells | estimate 48,000; bar 96,000 logic cells | 91,298 with buffers | 97,064 with buffers, 89,990 logic cells (sign-off size check on the joined netlist) |
 | SLVT share | <= 35% of cells | 29.5% of 91,264 placed cells (1.0: 27.9% of 96,443) (`make final-figures`) | 30.5% of synthesized cells |
 | outline, fixed at RTL freeze | die <= 34,538 um2 | die 227.61 x 151.74 um (34,537.5 um2); 56.1% after the flow (1.0: 57.1%) | same die; 57.2% at floorplan |
-| scan shift through every chain (`make netsim-scan`) | 16 chains pass | 16 of 16 on the final netlist, with the tracer of 14c84ca | not reached |
-| no control output unknown after reset (`make netsim-xcheck`) | 11 outputs known | 11 of 11 on the final netlist | not reached |
-| idle and quarter-load standard-cell power, 20,000 cycles each | <= 15% and <= 40% of full load | idle 14.30%, quarter 32.12% of 31.71 mW (`make power-reports`); margins 0.70 and 7.88 points | not reached |
+| scan shift through every chain (`make netsim-scan`) | 16 chains pass | 16 of 16 on the final netlist, with the tracer of 14c84ca | not measured on rel-24h |
+| no control output unknown after reset (`make netsim-xcheck`) | 11 outputs known | 11 of 11 on the final netlist | not measured on rel-24h |
+| idle and quarter-load standard-cell power, 20,000 cycles each | <= 15% and <= 40% of full load | idle 14.30%, quarter 32.12% of 31.71 mW (`make power-reports`); margins 0.70 and 7.88 points | not measured on rel-24h |
 | floorplan and scan targets (`scripts/check_floorplan.tcl`) | pass | all items pass | all items pass (CI) |
 
-The main column's bench figures come from `signoff run --only
-lock,design,bench,coverage,mutants` at commit 4b18adc (the bench of
-d883bee passes too), the layout figures from run "Record and update
-fixes" at ae4e3a6; none of them comes from a sign-off run.
+The main column's layout figures come from the sign-off run of rel-24h
+(run "Record and update fixes"); rows marked "not measured on rel-24h" were not
+measured on it (the project's own scripts after sign-off did not run).
 
 Macro timing and power rest on typical-only macro views and are
 estimates.
@@ -84,15 +83,16 @@ frozen outline, which the floorplan check holds within 52 to 60%.
 
 ## Layout
 
-![final layout](doc/images/final.png)
+![main layout](doc/images/record_update_fixes.png)
 
-The final layout of run "Release 1.1" (commit 872ac8c), the last one
-signed off, drawn by
+The final layout of main's run (run "Record and update fixes", row
+rel-24h, ECO stage of commit 3f5cdcb), drawn by
 `scripts/layout_picture.py`: record buffers and counter banks (dark) along
-the north edge, lanes 0 to 3 (red, orange, yellow, green), the descriptor
-unit (light blue) and input unit (blue) in the south and west, the
-statistics unit and record writer (teal) east of the macros, the tables
-(violet) south of them.
+the north edge, lanes 0 to 3 (red, orange, yellow, green) across the
+south and middle, the descriptor unit (light blue) and input unit (blue)
+in the south-west, the statistics unit, record writer and update engine
+(teal) east of the macros, the tables (violet) south of them; spare cells
+are black marks. Release 1.1's final layout is `doc/images/final.png`.
 
 ## Using it
 
@@ -131,24 +131,36 @@ list; it is empty, since release 1.1 has nothing open at sign-off and no
 sign-off run of main has been made. These misses and weaknesses stay
 listed:
 
-- Main's layout is not signed off (run "Record and update fixes"). In the
-  block's netlist the lanes' mapping moved with every change elsewhere
-  (12,760 cells a lane at 4b18adc, stage 5 -79 ps before placement), so a
-  lane is now synthesized alone (13,268 cells, +202 ps) and joined into
-  the netlist (ae4e3a6). At ae4e3a6's placement every lane's own paths
-  pass; the global-route stage's repair ended at -70.3 ps with 29 failing
-  endpoints, nearly all on the update engine's sum scan, whose layer
-  compare hung on the engine's widely used `layer` register. Commit d883bee
-  gives the scan its own copy; no run has laid it out. Also left at that
-  placement: `u_input/s0_first` into the lanes' stage 1 (-103.5 ps before
-  repair).
-  The joined synthesized netlist passed sign-off's size check (89,990
-  logic cells) and all 12 bench runs of its gate simulation (`signoff
-  run --only gatesim`, 12 of 13 items; the final netlist did not exist).
+- Main's layout (run "Record and update fixes", row rel-24h):
+  SIGNOFF PASS at commit 3f5cdcb's ECO stage on the routed database of
+  d883bee's RTL, with hold at the fast corner of +0.006 ps (the scan path
+  `u_desc/p1_base[21]` to `u_desc/p1_base[53]/SI`, behind the ECO stage's
+  clock buffer) and setup at the slow corner of +7.9 ps (the update
+  engine's sum scan). No margin is left on that hold path. The project's
+  own scripts after sign-off, the `--release` run, the views and a release
+  tag have not been made on it.
 - Idle power of main is not measured. The last base had 14.84% (0.16
   points of margin); the 27 spare gates take an estimated 0.06 to 0.11
   points of it (from the cells' data). The control registers of the record
   and update fixes sit behind clock gates that are shut in idle.
+- The tree stage's split of a leaf clock net (flow/post_cts.tcl) moves the
+  far half of its registers behind a new buffer and leaves the near half on
+  the old one, even where the whole group lies far from it: on main's run
+  ten registers of the descriptor unit stayed 60 um from their leaf
+  buffers (clock-pin slew 81.7 ps at TT). The ECO stage now puts such pins
+  behind a buffer of their own, which delays them (52 ps at FF on one
+  net), and mends the hold that this costs by Vt flavour; the split in the
+  tree stage itself is not changed.
+- The ECO stage judges setup without paths from `scan_en`, since sign-off
+  holds that port constant in both modes; the flow's earlier stages still
+  time and repair them.
+- A step that gave leaf clock buffers of the worst hold path another
+  flavour (4208ca6) stopped with SIGSEGV after its first swap (a path read
+  after a change on it) and was reverted; the hold it would have added
+  (+2.7 ps at FF after one swap) is not in the flow.
+- The cfg_clk alignment of the ECO stage changed 3 of its 12 buffers in one
+  run and 4 in the next on the same routed database (e8159d9 and e2da38c,
+  whose ECO stages differ only after that step). Not investigated.
 - Releases 1.2 (spare cells) and 1.2.1 (a metal-only ECO on it) are not
   signed off and not tagged (runs "Release 1.2 and 1.2.1" and "Release 1.2
   and 1.2.1, second attempt"). Their ECO descriptions need the layouts that
