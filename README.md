@@ -23,10 +23,11 @@ neighbouring clusters, and synthesizes a lane alone (specification,
 main's RTL (commit d883bee) through detailed routing, and the ECO stage
 of commit 3f5cdcb on that routed database, gave SIGNOFF PASS (27 checks pass; setup +7.9 ps at SS, hold +0.006 ps at FF; run
 "Record and update fixes", row rel-24h in `runs/runs.rst`,
-`runs/signoff.csv` its record). The project's own scripts after sign-off
-(scan shift, four-state check, final figures, clock report, power
-reports, spare report) have not run on it, and no `--release` run or
-views were made (open items). CI (`.ci/run`, empty HOME) passed on a
+`runs/signoff.csv` its record). The scan shift, four-state check, final
+figures and clock report that follow sign-off in the same run pass; the
+power reports and the spare report had not finished when these records
+were written, and no `--release` run, views or release tag were made
+(open items). CI (`.ci/run`, empty HOME) passed on a
 clean checkout of commit e2da38c; the commits after it change the ECO
 stage, the layout picture script and documents.
 
@@ -37,11 +38,11 @@ stage, the layout picture script and documents.
 | core_clk 1.0 GHz, cfg_clk 500 MHz, setup | slack >= 0 in func and shift, SS, TT and FF | +2.5 ps at SS (1.0: +16.6); +156.4 TT, +201.6 FF | +7.9 ps at SS; +120.1 TT, +172.7 FF (sign-off) |
 | hold | slack >= 0 | +3.7 ps at FF, +10.1 TT, +17.4 SS (1.0: +6.1 FF, +21.3 SS) | +0.006 ps at FF (no margin), +10.4 TT, +14.2 SS (sign-off) |
 | port budgets (det 400, hd 500, llr 650, axi 1000 ps) | met at sign-off | met | met (sign-off) |
-| registers on port paths against the mean clock arrival | within 5% of the period | 33.8 ps of 50 (core_clk), 3.4 ps of 100 (cfg_clk) (`make final-figures`) | 29.6 ps of 50 at SS (core_clk), 12.1 ps of 100 (cfg_clk) (sign-off port skew) |
+| registers on port paths against the mean clock arrival | within 5% of the period | 33.8 ps of 50 (core_clk), 3.4 ps of 100 (cfg_clk) (`make final-figures`) | 29.6 ps of 50 (core_clk), 12.1 ps of 100 (cfg_clk) (`make final-figures`) |
 | clock-pin slew at TT | <= 60 ps | 55.8 ps, clocks check passes (`make clock-report`) | 53.3 ps, clocks check passes (sign-off) |
-| core_clk register skew | well under 100 ps | 78.6 ps at SS, 62.5 ps at TT | not measured on rel-24h |
-| cfg_clk against core_clk, mean register arrival | within 10 ps at SS and TT | +1.0 ps at SS (349.0 against 348.0), +4.1 ps at TT (255.8 against 251.7); 1.0: +28.9 and +20.6 | not measured on rel-24h |
-| hold buffers | a few hundred, under 500 | 244 (243 HB4xp67 delay cells, 1 BUFx2): 230 on input ports, 9 functional, 5 scan shift (1.0: 4,994) | not measured on rel-24h |
+| core_clk register skew | well under 100 ps | 78.6 ps at SS, 62.5 ps at TT | 88.2 ps at SS, 68.8 ps at TT (`make clock-report`) |
+| cfg_clk against core_clk, mean register arrival | within 10 ps at SS and TT | +1.0 ps at SS (349.0 against 348.0), +4.1 ps at TT (255.8 against 251.7); 1.0: +28.9 and +20.6 | -0.2 ps at SS (358.6 against 358.8), +0.3 ps at TT (260.5 against 260.2) |
+| hold buffers | a few hundred, under 500 | 244 (243 HB4xp67 delay cells, 1 BUFx2): 230 on input ports, 9 functional, 5 scan shift (1.0: 4,994) | 313 (308 HB4xp67, 5 BUFx2): 239 on input ports, 68 scan shift, 6 functional |
 | slew, capacitance, fanout | Liberty and SDC limits | met at every corner | met (sign-off electrical) |
 | static IR drop | <= 2% per rail | VDD 1.19%, VSS 1.22% | VDD 1.19%, VSS 1.22% |
 | DRC, LVS | no class beyond a stock block's; clean | both pass | both pass |
@@ -54,16 +55,18 @@ stage, the layout picture script and documents.
 | coverage | >= 90% lines and branches | 99.6% lines, 99.6% branches | 99.5% lines, 99.3% branches |
 | mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20) | 86.7% (26 of 30), 95% (19 of 20) |
 | synthesized cells | estimate 48,000; bar 96,000 logic cells | 91,298 with buffers | 97,064 with buffers, 89,990 logic cells (sign-off size check on the joined netlist) |
-| SLVT share | <= 35% of cells | 29.5% of 91,264 placed cells (1.0: 27.9% of 96,443) (`make final-figures`) | 30.5% of synthesized cells |
-| outline, fixed at RTL freeze | die <= 34,538 um2 | die 227.61 x 151.74 um (34,537.5 um2); 56.1% after the flow (1.0: 57.1%) | same die; 57.2% at floorplan |
-| scan shift through every chain (`make netsim-scan`) | 16 chains pass | 16 of 16 on the final netlist, with the tracer of 14c84ca | not measured on rel-24h |
-| no control output unknown after reset (`make netsim-xcheck`) | 11 outputs known | 11 of 11 on the final netlist | not measured on rel-24h |
+| SLVT share | <= 35% of cells | 29.5% of 91,264 placed cells (1.0: 27.9% of 96,443) (`make final-figures`) | 26.0% of 100,390 standard cells after the flow (`make final-figures`) |
+| outline, fixed at RTL freeze | die <= 34,538 um2 | die 227.61 x 151.74 um (34,537.5 um2); 56.1% after the flow (1.0: 57.1%) | same die; 59.6% after the flow |
+| scan shift through every chain (`make netsim-scan`) | 16 chains pass | 16 of 16 on the final netlist, with the tracer of 14c84ca | 16 of 16 on the final netlist (9,537 scan flops) |
+| no control output unknown after reset (`make netsim-xcheck`) | 11 outputs known | 11 of 11 on the final netlist | 11 of 11 on the final netlist |
 | idle and quarter-load standard-cell power, 20,000 cycles each | <= 15% and <= 40% of full load | idle 14.30%, quarter 32.12% of 31.71 mW (`make power-reports`); margins 0.70 and 7.88 points | not measured on rel-24h |
 | floorplan and scan targets (`scripts/check_floorplan.tcl`) | pass | all items pass | all items pass (CI) |
 
-The main column's layout figures come from the sign-off run of rel-24h
-(run "Record and update fixes"); rows marked "not measured on rel-24h" were not
-measured on it (the project's own scripts after sign-off did not run).
+The main column's layout figures come from rel-24h (run "Record and
+update fixes"): its sign-off run and the project's scripts that followed
+it in the same `make signoff` (scan shift, four-state check, final
+figures, clock report); the power reports had not finished when these
+records were written.
 
 Macro timing and power rest on typical-only macro views and are
 estimates.
@@ -136,9 +139,10 @@ listed:
   d883bee's RTL, with hold at the fast corner of +0.006 ps (the scan path
   `u_desc/p1_base[21]` to `u_desc/p1_base[53]/SI`, behind the ECO stage's
   clock buffer) and setup at the slow corner of +7.9 ps (the update
-  engine's sum scan). No margin is left on that hold path. The project's
-  own scripts after sign-off, the `--release` run, the views and a release
-  tag have not been made on it.
+  engine's sum scan). No margin is left on that hold path. Scan shift
+  (16 chains), the four-state check, final figures and clock report pass
+  on it; its power reports, spare report, a `--release` run, the views and
+  a release tag were not finished or made.
 - Idle power of main is not measured. The last base had 14.84% (0.16
   points of margin); the 27 spare gates take an estimated 0.06 to 0.11
   points of it (from the cells' data). The control registers of the record
@@ -244,7 +248,7 @@ Release 1.1 is commit 872ac8c for the layout; figures from
 | sign-off | SIGNOFF PASS | SIGNOFF PASS |
 | setup at SS, TT, FF (ps) | +16.6, +155.2, +194.0 | +2.5, +156.4, +201.6 |
 | hold at FF, SS (ps) | +6.1, +21.3 | +3.7, +17.4 |
-| hold buffers | 4,994 BUFx2: scan shift 4,263, input ports 599, functional 132 | 244 (243 HB4xp67, 1 BUFx2): scan shift 5, input ports 230, functional 9 |
+| hold buffers | 4,994 BUFx2: scan shift 4,263, input ports 599, functional 132 | 313 (308 HB4xp67, 5 BUFx2): 239 on input ports, 68 scan shift, 6 functional |
 | core_clk mean register arrival, SS / TT (ps) | 347.6 / 251.4 | 348.0 / 251.7 |
 | cfg_clk mean register arrival, SS / TT (ps) | 376.5 / 272.0 | 349.0 / 255.8 |
 | cfg minus core, SS / TT (ps) | +28.9 / +20.6 | +1.0 / +4.1 |
@@ -252,7 +256,7 @@ Release 1.1 is commit 872ac8c for the layout; figures from
 | placed cells | 96,443 | 91,264 |
 | standard-cell area (um2) | 12,612 | 12,263 |
 | utilization | 57.1% | 56.1% |
-| SLVT share of placed cells | 27.9% | 29.5% |
+| SLVT share of placed cells | 27.9% | 26.0% of 100,390 standard cells after the flow (`make final-figures`) |
 | power at full load, of it standard cells (mW) | 74.62, 32.11 | 74.22, 31.71 |
 | idle, quarter load | 14.13%, 31.99% | 14.30%, 32.12% |
 | static drop VDD, VSS | 1.19%, 1.22% | 1.19%, 1.22% |
