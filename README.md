@@ -130,8 +130,8 @@ Verilator, Icarus Verilog, KLayout, Python 3 with pytest.
 ## Open items
 
 Open items of a sign-off run stand in `tb/pending`, the project's only
-list; it is empty, since release 1.1 has nothing open at sign-off and no
-sign-off run of main has been made. These misses and weaknesses stay
+list; it is empty, since release 1.1 and main's run rel-24h have nothing
+open at sign-off. These misses and weaknesses stay
 listed:
 
 - Main's layout (run "Record and update fixes", row rel-24h):
