@@ -59,7 +59,7 @@ stage, the layout picture script and documents.
 | outline, fixed at RTL freeze | die <= 34,538 um2 | die 227.61 x 151.74 um (34,537.5 um2); 56.1% after the flow (1.0: 57.1%) | same die; 59.6% after the flow |
 | scan shift through every chain (`make netsim-scan`) | 16 chains pass | 16 of 16 on the final netlist, with the tracer of 14c84ca | 16 of 16 on the final netlist (9,537 scan flops) |
 | no control output unknown after reset (`make netsim-xcheck`) | 11 outputs known | 11 of 11 on the final netlist | 11 of 11 on the final netlist |
-| idle and quarter-load standard-cell power, 20,000 cycles each | <= 15% and <= 40% of full load | idle 14.30%, quarter 32.12% of 31.71 mW (`make power-reports`); margins 0.70 and 7.88 points | not measured on rel-24h |
+| idle and quarter-load standard-cell power, 20,000 cycles each | <= 15% and <= 40% of full load | idle 14.30%, quarter 32.12% of 31.71 mW (`make power-reports`); margins 0.70 and 7.88 points | idle 15.41% of 32.87 mW (MISS, over the 15% limit; from the signoff power runs of `make power-reports`, workload and idle, total minus macro power); quarter load not finished |
 | floorplan and scan targets (`scripts/check_floorplan.tcl`) | pass | all items pass | all items pass (CI) |
 
 The main column's layout figures come from rel-24h (run "Record and
@@ -143,10 +143,10 @@ listed:
   (16 chains), the four-state check, final figures and clock report pass
   on it; its power reports, spare report, a `--release` run, the views and
   a release tag were not finished or made.
-- Idle power of main is not measured. The last base had 14.84% (0.16
-  points of margin); the 27 spare gates take an estimated 0.06 to 0.11
-  points of it (from the cells' data). The control registers of the record
-  and update fixes sit behind clock gates that are shut in idle.
+- Miss: idle standard-cell power of main is 15.41% of full load (5.07 of
+  32.87 mW at TT, rel-24h's power runs of workload and idle; limit 15%;
+  release 1.1 had 14.30%). The quarter-load run and the ratio table of
+  `make power-reports` had not finished. Not yet analysed by unit.
 - The tree stage's split of a leaf clock net (flow/post_cts.tcl) moves the
   far half of its registers behind a new buffer and leaves the near half on
   the old one, even where the whole group lies far from it: on main's run
