@@ -366,9 +366,9 @@ A new record takes the first buffer in round-robin order after the one
 used last that is FREE or CLOSED, never one that is WRITING or COUNTING. A
 CLOSED record taken this way is lost. If no buffer qualifies, the slot is
 not recorded and ``REC_SKIP`` counts it. After a core reset the first
-record takes buffer 0. Since at most one buffer writes and
-one counts at a time, two buffers always qualify; the rule stands for
-robustness.
+record takes buffer 0. Records stay WRITING up to 16 cycles after their
+last beat and two buffers can be COUNTING at once, so slots of one short
+group each can find no buffer.
 
 Each buffer has a 2-bit generation count, zero after a core reset, which
 goes up by one each time a record opens in that buffer. A record in buffer b

@@ -173,10 +173,6 @@ listed:
   `eco/trial_1_2_hold.eco` at commit f4a598f on the final database of
   commit 9ea7446's run with the spare gates' nets renamed as e47698f names
   them. Neither is part of `make signoff` or CI.
-- A record holds 9,557 entries since the sum slots took words 224 to 239
-  (10,240 before). The case format notes (`tests/cases/FORMAT.md`, a locked
-  file) still describe the `records` case with 10,240-entry records and
-  do not list the steps added to `records` and `updates`.
 - The sign-off bench takes twelve runs at most, so the tests of the two
   faults are steps of `records` (13 to 15) and `updates` (8 to 12), not
   cases of their own.

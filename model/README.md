@@ -58,11 +58,8 @@ open a record, and `cases.py` refuses a case that does not.
 
 A record is made of whole REs, so the 256-QAM block of 9,125 LLRs in the
 `records` case is 1,141 REs (9,128 LLRs), and a full record holds 9,556
-entries, one fewer than the 9,557 that the entry words can hold. No slot can find every buffer
-busy: the slot's own group closes the open record first, and at most two
-buffers are COUNTING, one for each pair of banks, since feedback for a pair
-waits while that pair's update is due. So `REC_SKIP` stays at zero in every
-case.
+entries, one fewer than the 9,557 that the entry words can hold. In every
+case each slot finds a FREE or CLOSED buffer, so `REC_SKIP` stays at zero.
 
 ## Delay study
 
