@@ -520,6 +520,269 @@ proc align_cfg_clock {block} {
   return $swapped
 }
 
+# Leakage. An SLVT cell leaks about nine times as much as its LVT flavour
+# at the typical corner, and SLVT leakage was 0.43 of the 0.49 mW that the
+# standard cells leak in idle at d883bee. A data cell whose outputs keep
+# setup slack to spare at both corners takes LVT, in the same layout. The
+# cells go in tiers of slack, largest first. After each tier, a swapped
+# cell goes back if it lies on a path under the flow's margin, loads a net
+# of such a path or drives a side input of one of its cells: the timer
+# carries the worst slew of a cell's inputs to its output, so a slower
+# side input slows the path. A tier that still leaves the worst setup more
+# than 0.1 ps under its start and the margin goes back whole. Slower data
+# cells only add hold slack.
+proc leakage_vt_swap {block tiers} {
+  set swapped {}
+  sta::delays_invalid
+  foreach threshold $tiers {
+    set start [sta::worst_slack -max]
+    set tier {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![string match *_ASAP7_75t_SL [$master getName]] || ![data_cell $inst]
+          || [dict exists $swapped [$inst getName]]} {
+        continue
+      }
+      set slack [worst_output_setup $inst]
+      if {$slack >= $threshold && $slack < 1e30} {
+        dict set tier [$inst getName] $master
+      }
+    }
+    dict for {name master} $tier {
+      swap_master [$block findInst $name] [slower_master $master]
+    }
+    set restored 0
+    for {set round 1} {$round <= 6} {incr round} {
+      set back {}
+      foreach path_end [find_timing_paths -path_delay max -slack_max $::env(SETUP_SLACK_MARGIN) \
+          -group_path_count 100000 -endpoint_path_count 1] {
+        foreach point [get_property $path_end points] {
+          set pin [get_property $point pin]
+          if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+            continue
+          }
+          set name [[sta::sta_to_db_inst [$pin instance]] getName]
+          if {[dict exists $tier $name]} {
+            dict set back $name [dict get $tier $name]
+          }
+          set iterm [sta::sta_to_db_pin $pin]
+          set nets [list [$iterm getNet]]
+          foreach input [[$iterm getInst] getITerms] {
+            if {[$input isInputSignal]} {
+              lappend nets [$input getNet]
+            }
+          }
+          foreach net $nets {
+            if {$net eq "NULL"} {
+              continue
+            }
+            foreach other [$net getITerms] {
+              set name [[$other getInst] getName]
+              if {[dict exists $tier $name]} {
+                dict set back $name [dict get $tier $name]
+              }
+            }
+          }
+        }
+      }
+      if {[dict size $back] == 0} {
+        break
+      }
+      dict for {name master} $back {
+        swap_master [$block findInst $name] $master
+        dict unset tier $name
+        incr restored
+      }
+    }
+    # A cell left untimed by its new flavour goes back too.
+    dict for {name master} $tier {
+      if {[worst_output_setup [$block findInst $name]] == 1e30} {
+        swap_master [$block findInst $name] $master
+        dict unset tier $name
+        incr restored
+      }
+    }
+    # Thousands of swaps leave the timer's worst slack stale (-532 ps on a
+    # path of +764 ps in a trial), so the timing is found again in full.
+    sta::delays_invalid
+    set kept [sta::worst_slack -max]
+    if {$kept < min($start, $::env(SETUP_SLACK_MARGIN)) - 0.1} {
+      utl::info FLW 940 [format "eco: leakage tier %s ps left setup at %.2f ps against %.2f, all back" \
+        $threshold $kept $start]
+      dict for {name master} $tier {
+        swap_master [$block findInst $name] $master
+        incr restored
+      }
+      set tier {}
+      sta::delays_invalid
+    }
+    dict for {name master} $tier {
+      dict set swapped $name [[[$block findInst $name] getMaster] getName]
+    }
+    utl::info FLW 938 [format "eco: leakage tier %s ps, %d cells to LVT, %d back, setup %.1f ps, hold %.1f ps" \
+      $threshold [dict size $tier] $restored [sta::worst_slack -max] [sta::worst_slack -min]]
+  }
+  return $swapped
+}
+
+# register, gate and macro clock pins below a clock net, through the
+# tree's buffers and the clock gates
+proc clock_sink_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|CKINV|INV)} $master]} {
+      set output [$inst findITerm Y]
+    } else {
+      lappend pins [sta::find_pin [string cat [$inst getName] / [[$iterm getMTerm] getName]]]
+      if {![string match ICG* $master] || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      set output [$inst findITerm GCLK]
+    }
+    if {[$output getNet] ne "NULL"} {
+      lappend pins {*}[clock_sink_pins [$output getNet]]
+    }
+  }
+  return $pins
+}
+
+# How far the clock of a register or gate may move (ps), from the worst
+# slack of its data pins over both corners, less the stage's margins:
+# later at the slow corner costs the paths that it launches, earlier the
+# paths that it captures, and the same for hold at the fast corner.
+# Returns {earlier later} for the late arrival, then for the early one.
+proc clock_shift_budget {pin limit} {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock]} {
+    return [list 0 0 0 0]
+  }
+  set worst [dict create capture_max 1e30 capture_min 1e30 launch_max 1e30 launch_min 1e30]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set side [expr {[$iterm isOutputSignal] ? "launch" : "capture"}]
+    set data_pin [sta::find_pin [string cat [$inst getName] / [[$iterm getMTerm] getName]]]
+    foreach check {max min} {
+      set slack [get_property $data_pin slack_$check]
+      if {$slack ne "INF" && $slack < [dict get $worst ${side}_$check]} {
+        dict set worst ${side}_$check $slack
+      }
+    }
+  }
+  set setup_margin $::env(SETUP_SLACK_MARGIN)
+  set hold_margin $::env(DMAP_ECO_HOLD_MARGIN)
+  lmap {key margin} [list capture_max $setup_margin launch_max $setup_margin \
+      launch_min $hold_margin capture_min $hold_margin] {
+    expr {min($limit, max(0.0, [dict get $worst $key] - $margin))}
+  }
+}
+
+# Clock power. The tree builder balances the gated branches with delay
+# buffers, and it makes these and the buffers over the clock gates of the
+# tree's one cell, BUFx12, though each drives one to four gates: at d883bee
+# the 42 delay buffers and 97 other buffers over the gates took 1.50 of the
+# 5.07 mW of idle standard-cell power. Each such buffer takes the smallest
+# LVT buffer that moves the clock of every register and gate below its
+# input net by no more than their slack allows (clock_shift_budget), up to
+# the limit (ps), and keeps the slew at its loads within the clock-pin
+# slew limit at the slow corner. Buffers that drive registers stay.
+proc clock_buffer_resize {block limit} {
+  set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10}
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ne "BUFx12_ASAP7_75t_L" || [spare_cell $inst]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {$output eq "NULL" || $input eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    # flow/eco_route.py copies no non-default rule, so the tree's root nets
+    # keep their wires
+    if {[$input getNonDefaultRule] ne "NULL" || [$output getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    set gates_only 1
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {!([string match ICG* [[$load getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK")
+          && ![string match delaybuf_* [$load getName]]} {
+        set gates_only 0
+      }
+      lappend loads [sta::find_pin [string cat [$load getName] / [[$iterm getMTerm] getName]]]
+    }
+    if {$gates_only && [llength $loads] > 0} {
+      lappend candidates [list $inst $loads [clock_sink_pins $input]]
+    }
+  }
+
+  # arrivals and budgets before any change
+  set start {}
+  foreach candidate $candidates {
+    foreach pin [lindex $candidate 2] {
+      set name [get_full_name $pin]
+      if {![dict exists $start $name]} {
+        dict set start $name [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] \
+          {*}[clock_shift_budget $pin $limit]]
+      }
+    }
+  }
+
+  set resized {}
+  foreach candidate $candidates {
+    lassign $candidate inst loads pins
+    set master [$inst getMaster]
+    set chosen ""
+    foreach size $sizes {
+      set other [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+      swap_master $inst $other
+      set fits 1
+      foreach pin $loads {
+        if {[get_property $pin slew_max] > $::clock_slew_limit} {
+          set fits 0
+        }
+      }
+      foreach pin $pins {
+        if {!$fits} {
+          break
+        }
+        lassign [dict get $start [get_full_name $pin]] late early late_earlier late_later early_earlier early_later
+        set late_shift [expr {[get_property $pin arrival_max_rise] - $late}]
+        set early_shift [expr {[get_property $pin arrival_min_rise] - $early}]
+        if {$late_shift > $late_later + 0.02 || -$late_shift > $late_earlier + 0.02
+            || $early_shift > $early_later + 0.02 || -$early_shift > $early_earlier + 0.02} {
+          set fits 0
+        }
+      }
+      if {$fits} {
+        set chosen [$other getName]
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      swap_master $inst $master
+      continue
+    }
+    dict set resized [$inst getName] $chosen
+  }
+  utl::info FLW 939 [format "eco: %d of %d clock buffers over gates resized, hold %.1f ps, setup %.1f ps" \
+    [dict size $resized] [llength $candidates] [sta::worst_slack -min] [sta::worst_slack -max]]
+  return $resized
+}
+
 # Routing checks, fill, figures after and the summary. After a repair
 # with new cells the routing comes from flow/eco_route.py, which fails on
 # any violation it leaves.
@@ -683,7 +946,14 @@ if {$repair_hold && !$repair_design} {
 }
 set swapped [dict merge $aligned $swapped]
 
-if {!$repair_design && !$repair_setup && !$repair_hold && [dict size $clock_slews] == 0} {
+# idle power, once timing is repaired
+set leaky [leakage_vt_swap $block {100 50 25}]
+set swapped [dict merge $swapped $leaky]
+set middle [figures]
+print_figures "after the leakage swap" $middle
+set clock_power [expr {!$test_trigger}]
+
+if {!$repair_design && !$repair_setup && !$repair_hold && [dict size $clock_slews] == 0 && !$clock_power} {
   utl::info FLW 921 [format "eco: %d cells changed Vt flavour, nothing else to repair, the routing stays as it is" \
     [dict size $swapped]]
   set added {}
@@ -715,6 +985,9 @@ if {!$repair_design && !$repair_setup && !$repair_hold && [dict size $clock_slew
   # The clock buffers come last: nets that the database gains outside the
   # resizer leave the parasitics inconsistent for any later timing query
   # here (EST-0104), and the finish step times them from a new extraction.
+  if {$clock_power} {
+    clock_buffer_resize $block 5.0
+  }
   if {[dict size $clock_slews] > 0} {
     split_clock_loads $block $clock_slews
   }
