@@ -200,6 +200,23 @@ def net_boxes(block, names):
     return boxes
 
 
+def releasable(net, top_number):
+    """A small routed signal net whose wire lies wholly at or below the top layer."""
+    return (net.getWire() is not None and net.getSigType() not in ("CLOCK", "POWER", "GROUND")
+            and len(net.getITerms()) + len(net.getBTerms()) <= RELEASE_PINS
+            and all(shape[0].getNumber() <= top_number for shape in wire_boxes(net.getWire())))
+
+
+def next_round(round_index, in_path, nets_path, out_path, work):
+    """Starts the next round afresh in a new process."""
+    sys.stdout.flush()
+    sys.stderr.flush()
+    os.environ["DMAP_ECO_ROUND"] = str(round_index + 1)
+    executable = os.environ.get("OPENROAD_EXE") or shutil.which("openroad")
+    os.execv(executable, [executable, "-python", "-no_splash", "-exit", os.path.abspath(__file__),
+                          in_path, nets_path, out_path, work])
+
+
 def read_markers(path, dbu):
     """Markers of a check_drc report: (type, layer, nets, box in database units)."""
     text = open(path).read()
@@ -320,7 +337,9 @@ def main(in_path, nets_path, out_path, work):
     design.evalTclString(f"global_route -verbose -congestion_report_file {work}/eco_congestion.rpt")
     step("global route")
 
-    args = ["-output_drc", f"{work}/eco_route_drc.rpt", "-verbose", "1"]
+    # A round settles within a few iterations (129 nets: 739, 27, 10, 5, 5 and
+    # then 4 left for 60 more), so it ends after 16.
+    args = ["-output_drc", f"{work}/eco_route_drc.rpt", "-verbose", "1", "-droute_end_iter", "16"]
     for variable, flag in (("dbProcessNode", "-db_process_node"), ("OR_SEED", "-or_seed"),
                            ("OR_K", "-or_k"), ("VIA_IN_PIN_MIN_LAYER", "-via_in_pin_bottom_layer"),
                            ("VIA_IN_PIN_MAX_LAYER", "-via_in_pin_top_layer")):
@@ -329,6 +348,28 @@ def main(in_path, nets_path, out_path, work):
     design.evalTclString("detailed_route " + " ".join(args))
     violations = int(design.evalTclString("drt::detailed_route_num_drvs"))
     step("detailed route")
+
+    # The router cannot move a held wire, so a short between a rerouted
+    # net's new pin access and a held neighbour stays through all of its
+    # iterations (four on M2 beside resized clock buffers, 26 minutes). Such
+    # neighbours, when small signal nets, are released for the next round.
+    top_number = target.getTech().findLayer(top).getNumber()
+    if violations and round_index < CHECK_ROUNDS:
+        release = set()
+        for kind, layer, marker_nets, box in read_markers(f"{work}/eco_route_drc.rpt",
+                                                         scratch.getDbUnitsPerMicron()):
+            neighbours = [name for name in marker_nets - changed_set if target.findNet(name) is not None]
+            low = [name for name in neighbours if releasable(target.findNet(name), top_number)]
+            if not neighbours or len(low) != len(neighbours):
+                release = set()
+                break
+            release |= set(low)
+        if release:
+            with open(released_path, "a") as handle:
+                handle.writelines(f"{name}\n" for name in sorted(release))
+            log(f"round {round_index}: {violations} routing violations against held nets: neighbours "
+                f"released {' '.join(sorted(release))}; round {round_index + 1} follows")
+            next_round(round_index, in_path, nets_path, out_path, work)
 
     unrouted = [name for name in changed if scratch.findNet(name).getWire() is None
                 and len(scratch.findNet(name).getITerms()) + len(scratch.findNet(name).getBTerms()) > 1]
@@ -358,16 +399,10 @@ def main(in_path, nets_path, out_path, work):
     # every shape); otherwise, or between two rerouted nets, the marker's
     # spot becomes a routing blockage.
     if confirmed and round_index < CHECK_ROUNDS and not violations and not unrouted:
-        top_number = target.getTech().findLayer(top).getNumber()
         release, blocks = set(), []
         for kind, layer, marker_nets, box in sorted(confirmed, key=str):
             neighbours = [name for name in marker_nets - changed_set if target.findNet(name) is not None]
-            low = [name for name in neighbours if target.findNet(name).getWire() is not None
-                   and target.findNet(name).getSigType() not in ("CLOCK", "POWER", "GROUND")
-                   and len(target.findNet(name).getITerms()) + len(target.findNet(name).getBTerms())
-                   <= RELEASE_PINS
-                   and all(shape[0].getNumber() <= top_number
-                           for shape in wire_boxes(target.findNet(name).getWire()))]
+            low = [name for name in neighbours if releasable(target.findNet(name), top_number)]
             if neighbours and len(low) == len(neighbours):
                 release |= set(low)
             else:
@@ -379,12 +414,7 @@ def main(in_path, nets_path, out_path, work):
             handle.writelines(f"{line}\n" for line in blocks)
         log(f"round {round_index}: {len(confirmed)} markers: neighbours released {' '.join(sorted(release))}; "
             f"{len(blocks)} blockages; round {round_index + 1} follows")
-        sys.stdout.flush()
-        sys.stderr.flush()
-        os.environ["DMAP_ECO_ROUND"] = str(round_index + 1)
-        executable = os.environ.get("OPENROAD_EXE") or shutil.which("openroad")
-        os.execv(executable, [executable, "-python", "-no_splash", "-exit", os.path.abspath(__file__),
-                              in_path, nets_path, out_path, work])
+        next_round(round_index, in_path, nets_path, out_path, work)
 
     blocked = len([line for line in open(blockages_path) if line.strip()])
     with open(os.path.join(work, "eco_route.txt"), "w") as report:
