@@ -32,6 +32,7 @@ DMAP_ECO_TOP_LAYER (optional) keeps the new wires at or below a layer, so
 that the layers above are not changed at all.
 """
 
+import json
 import os
 import re
 import shutil
@@ -207,14 +208,19 @@ def releasable(net, top_number):
             and all(shape[0].getNumber() <= top_number for shape in wire_boxes(net.getWire())))
 
 
-def next_round(round_index, in_path, nets_path, out_path, work):
-    """Starts the next round afresh in a new process."""
+def restart(in_path, nets_path, out_path, work):
+    """Goes on in a new process, which gets back every byte of this one's memory."""
     sys.stdout.flush()
     sys.stderr.flush()
-    os.environ["DMAP_ECO_ROUND"] = str(round_index + 1)
     executable = os.environ.get("OPENROAD_EXE") or shutil.which("openroad")
     os.execv(executable, [executable, "-python", "-no_splash", "-exit", os.path.abspath(__file__),
                           in_path, nets_path, out_path, work])
+
+
+def next_round(round_index, in_path, nets_path, out_path, work):
+    """Starts the next round afresh from the patched DEF."""
+    os.environ["DMAP_ECO_ROUND"] = str(round_index + 1)
+    restart(in_path, nets_path, out_path, work)
 
 
 def read_markers(path, dbu):
@@ -268,7 +274,8 @@ def main(in_path, nets_path, out_path, work):
     steps_path = os.path.join(work, "eco_route_steps.txt")
     blockages_path = os.path.join(work, "eco_blockages.txt")
     released_path = os.path.join(work, "eco_released.txt")
-    if round_index == 0:
+    checking = os.environ.pop("DMAP_ECO_PHASE", "") == "check"
+    if round_index == 0 and not checking:
         for path in (steps_path, blockages_path, released_path):
             open(path, "w").close()
     start = time.time()
@@ -280,6 +287,15 @@ def main(in_path, nets_path, out_path, work):
             handle.write(f"step {now - start:.0f} s {name}\n")
         log(f"{name}: {now - start:.0f} s")
         start = now
+
+    state_path = os.path.join(work, "eco_route_state.json")
+    top = os.environ.get("DMAP_ECO_TOP_LAYER") or os.environ["MAX_ROUTING_LAYER"]
+    if checking:
+        state = json.load(open(state_path))
+        target_db = odb.dbDatabase.create()
+        odb.read_db(target_db, out_path)
+        return check_and_report(target_db.getChip().getBlock(), state, round_index, top,
+                                (in_path, nets_path, out_path, work), step)
 
     changed = [line.strip() for line in open(nets_path) if line.strip() and not line.startswith("#")]
     target_db = odb.dbDatabase.create()
@@ -329,7 +345,6 @@ def main(in_path, nets_path, out_path, work):
         log(f"{len(blockages)} routing blockages from earlier checks")
     step("hold every other net")
 
-    top = os.environ.get("DMAP_ECO_TOP_LAYER") or os.environ["MAX_ROUTING_LAYER"]
     bottom = os.environ["MIN_ROUTING_LAYER"]
     design.evalTclString(f"set_thread_count {THREADS}")
     design.evalTclString(f"set_routing_layers -signal {bottom}-{top} -clock {bottom}-{top}")
@@ -384,7 +399,26 @@ def main(in_path, nets_path, out_path, work):
     if differ:
         raise SystemExit(f"[eco_route] FAIL the copied wires differ from the router's: {differ[:10]}")
     odb.write_db(target_db, out_path)
+    with open(state_path, "w") as handle:
+        json.dump({"changed": changed, "violations": violations, "unrouted": unrouted, "vias": vias,
+                   "nets": nets, "shapes": shapes}, handle)
     step("copy the new wires and write the database")
+
+    # The check reads the whole database (26 GB), and this process keeps the
+    # router's memory (22 GB after 129 nets), so the check runs in a new one.
+    os.environ["DMAP_ECO_PHASE"] = "check"
+    restart(in_path, nets_path, out_path, work)
+
+
+def check_and_report(target, state, round_index, top, args, step):
+    """The design-rule check around the rerouted nets, the next round or the report."""
+    in_path, nets_path, out_path, work = args
+    changed, violations, unrouted = state["changed"], state["violations"], state["unrouted"]
+    changed_set = set(changed)
+    steps_path = os.path.join(work, "eco_route_steps.txt")
+    blockages_path = os.path.join(work, "eco_blockages.txt")
+    released_path = os.path.join(work, "eco_released.txt")
+    top_number = target.getTech().findLayer(top).getNumber()
 
     # The router keeps no corner-to-corner spacing against the held special
     # wiring. Check the rerouted nets on the whole database; a marker that
@@ -417,11 +451,12 @@ def main(in_path, nets_path, out_path, work):
         next_round(round_index, in_path, nets_path, out_path, work)
 
     blocked = len([line for line in open(blockages_path) if line.strip()])
+    released = len([line for line in open(released_path) if line.strip()])
     with open(os.path.join(work, "eco_route.txt"), "w") as report:
         report.write("# written by flow/eco_route.py\n")
-        report.write(f"nets_rerouted {len(changed)}\nnets_held {nets}\nheld_shapes {shapes}\n")
-        report.write(f"vias_added {vias}\nrouting_violations {violations}\nunrouted {len(unrouted)}\n")
-        report.write(f"check_rounds {round_index}\nneighbours_released {len(released)}\nblockages {blocked}\n"
+        report.write(f"nets_rerouted {len(changed)}\nnets_held {state['nets']}\nheld_shapes {state['shapes']}\n")
+        report.write(f"vias_added {state['vias']}\nrouting_violations {violations}\nunrouted {len(unrouted)}\n")
+        report.write(f"check_rounds {round_index}\nneighbours_released {released}\nblockages {blocked}\n"
                      f"markers_left {len(confirmed)}\n")
         report.write(f"top_layer {top}\n")
         report.write(open(steps_path).read())
