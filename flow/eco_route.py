@@ -201,10 +201,10 @@ def net_boxes(block, names):
     return boxes
 
 
-def releasable(net, top_number):
-    """A small routed signal net whose wire lies wholly at or below the top layer."""
+def releasable(net, top_number, pins=RELEASE_PINS):
+    """A routed signal net of at most this many pins whose wire lies wholly at or below the top layer."""
     return (net.getWire() is not None and net.getSigType() not in ("CLOCK", "POWER", "GROUND")
-            and len(net.getITerms()) + len(net.getBTerms()) <= RELEASE_PINS
+            and len(net.getITerms()) + len(net.getBTerms()) <= pins
             and all(shape[0].getNumber() <= top_number for shape in wire_boxes(net.getWire())))
 
 
@@ -367,15 +367,18 @@ def main(in_path, nets_path, out_path, work):
     # The router cannot move a held wire, so a short between a rerouted
     # net's new pin access and a held neighbour stays through all of its
     # iterations (four on M2 beside resized clock buffers, 26 minutes). Such
-    # neighbours, when small signal nets, are released for the next round.
+    # neighbours, when signal nets, are released for the next round, large
+    # ones too: one was the scan enable of seven registers.
     top_number = target.getTech().findLayer(top).getNumber()
     if violations and round_index < CHECK_ROUNDS:
         release = set()
         for kind, layer, marker_nets, box in read_markers(f"{work}/eco_route_drc.rpt",
                                                          scratch.getDbUnitsPerMicron()):
             neighbours = [name for name in marker_nets - changed_set if target.findNet(name) is not None]
-            low = [name for name in neighbours if releasable(target.findNet(name), top_number)]
+            low = [name for name in neighbours if releasable(target.findNet(name), top_number, 10 ** 6)]
             if not neighbours or len(low) != len(neighbours):
+                log(f"round {round_index}: a {kind} on {layer} between {' '.join(sorted(marker_nets))} "
+                    f"releases no neighbour")
                 release = set()
                 break
             release |= set(low)
