@@ -50,7 +50,7 @@ THREADS = int(os.environ.get("NUM_CORES", "8"))
 PATCH_OPCODE = 14  # a rectangle in a wire's code (the database's WOP_RECT)
 HERE = os.path.dirname(os.path.abspath(__file__))
 # rounds of check and reroute after the first route; two grids for the check
-CHECK_ROUNDS = 4
+CHECK_ROUNDS = 8
 CHECK_STEPS = (1.871, 2.43)
 CHECK_MARGIN = 1000  # database units around each rerouted net's wire
 BLOCK_GROW = 5  # database units around a marker for its routing blockage
