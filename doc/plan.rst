@@ -843,7 +843,11 @@ the gates for shift. The clock pin of each gate (2.2 fF, more than four
 times a flop's) toggles in idle, as an enable flop's does. Against a gate
 for each row, the 18 more gates and 4 fewer enable flops cost an estimated
 0.02 to 0.035 mW of idle power, 0.06 to 0.11 points of the limit, from the
-cells' data; no power run has measured it yet.
+cells' data. The idle run of the run "Record and update fixes" measured
+more: the buffers over the clock gates carried 0.19 mW for the 27 spare
+gates (each buffer's power shared out by the gates below it), since a gate
+loads the tree that feeds the gates, whose buffers toggle in idle. The ECO
+stage now sizes those buffers down (Idle power).
 
 Gates, enable flops and spare flops are left free for the tree builder,
 which builds a branch under each gate. The tree stage restitches the
@@ -911,8 +915,13 @@ to the signed-off database and writes flow variant ``eco``:
   the marker's box, grown by 5 nm, becomes a routing blockage on its
   layer. The routing then starts again from the patched DEF in a new
   process (a router once started does not see blockages added later),
-  and the check repeats, at most four rounds; a marker left after them,
-  an unrouted net or a routing violation fails the step.
+  and the check repeats, at most eight rounds; a marker left after them,
+  an unrouted net or a routing violation fails the step. The check runs in
+  a process of its own, since the routing process keeps the router's
+  memory. A round ends after 16 router iterations, and a routing
+  violation against a held signal net (the router cannot move a held
+  wire, such as one over a resized cell's new pin) releases that net for
+  the next round whatever its size.
 - ``flow/eco_finish.tcl`` fills as the base's ECO stage did (no gap appears
   when no cell moves, and a change in the fill count fails the step), and
   the stock final report and GDS steps of the flow variant follow.
@@ -945,7 +954,9 @@ clock gates                     placed with their registers; a gate whose
 leaf clusters                   at most 24 sinks within a 24 um diameter
 gate clusters                   at most 4 gates within 30 um
 buffers                         BUFx12 (LVT) for trunk and leaves, clock wires
-                                estimated on M5
+                                estimated on M5; after routing, the buffers
+                                over the clock gates are sized down (Idle
+                                power)
 leaf slew                       60 ps at the typical corner; a leaf that
                                 exceeds it at the slow corner after the tree
                                 is split, its far half on a buffer of its own
@@ -1019,6 +1030,42 @@ routed slew of a net was up to 2.1 times its placement estimate, so such
 a net cannot be repaired by the estimate (run "Slew after routing"). The
 limit stays in the stage's constraints, so global route's repair keeps
 it. The ECO stage reports fanout but repairs only sign-off's limits.
+
+Idle power
+----------
+
+Idle standard-cell power is almost all clock. In the idle run of the run
+"Record and update fixes" (5.07 mW at the typical corner) the clock
+buffers took 3.07 mW, the clock pins of the 1,102 registers that no gate
+shuts 1.31 mW, and leakage 0.49 mW, 0.43 mW of it in SLVT cells. Data
+cells switched under 0.2 mW, so idle operands are held. The tree builder
+makes every buffer a BUFx12 and balances the gated branches with delay
+buffers, and the 139 buffers that drive only clock gates or delay buffers
+took 1.50 mW, though each drives one to four gates.
+
+After its timing repairs the ECO stage takes two steps that change no
+function:
+
+================= =========================================================
+step              rule
+================= =========================================================
+leakage           an SLVT data cell whose outputs keep 100 ps of setup
+                  slack at both corners, then 50 ps, takes LVT in the same
+                  layout; a cell goes back if it lies on a path under the
+                  setup margin, loads a net of such a path or drives a side
+                  input of one of its cells, since the timer carries the
+                  worst input slew to a cell's output
+buffers over the  a BUFx12 that drives only clock gates or delay buffers
+clock gates       takes the smallest LVT buffer that moves the clock of no
+                  register or gate below its input net by more than that
+                  register's slack less the stage's margins (at most 5 ps),
+                  with the slew at its loads within 60 ps at the slow
+                  corner; buffers on nets with the tree's non-default rule
+                  stay
+================= =========================================================
+
+Both steps lower full-load power as well. The figures of each run are in
+its run record.
 
 Power grid and layers
 ---------------------
