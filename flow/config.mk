@@ -77,6 +77,9 @@ export DMAP_PORT_HOLD_MARGIN = 21
 # The ECO stage reads its own extraction, whose worst hold lay 2.4 ps under
 # sign-off's in the run "Release run".
 export DMAP_ECO_HOLD_MARGIN = 3
+# the ECO stage's idle power steps (specification, "Idle power"), off
+# until their routing is clean
+export DMAP_ECO_IDLE_POWER ?= 0
 export SLEW_MARGIN = 10
 # fanout limit of the flow's own, set after the clock tree (flow/post_cts.tcl)
 export DMAP_MAX_FANOUT = 64

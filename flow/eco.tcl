@@ -946,12 +946,17 @@ if {$repair_hold && !$repair_design} {
 }
 set swapped [dict merge $aligned $swapped]
 
-# idle power, once timing is repaired
-set leaky [leakage_vt_swap $block {100 50 25}]
-set swapped [dict merge $swapped $leaky]
-set middle [figures]
-print_figures "after the leakage swap" $middle
-set clock_power [expr {!$test_trigger}]
+# Idle power, once timing is repaired (specification, "Idle power"). Off
+# by default: the routing of the resized clock buffers' nets left five
+# design-rule markers after eight rounds (run "Idle power").
+set clock_power 0
+if {$::env(DMAP_ECO_IDLE_POWER)} {
+  set leaky [leakage_vt_swap $block {100 50 25}]
+  set swapped [dict merge $swapped $leaky]
+  set middle [figures]
+  print_figures "after the leakage swap" $middle
+  set clock_power [expr {!$test_trigger}]
+}
 
 if {!$repair_design && !$repair_setup && !$repair_hold && [dict size $clock_slews] == 0 && !$clock_power} {
   utl::info FLW 921 [format "eco: %d cells changed Vt flavour, nothing else to repair, the routing stays as it is" \
