@@ -847,7 +847,7 @@ cells' data. The idle run of the run "Record and update fixes" measured
 more: the buffers over the clock gates carried 0.19 mW for the 27 spare
 gates (each buffer's power shared out by the gates below it), since a gate
 loads the tree that feeds the gates, whose buffers toggle in idle. The ECO
-stage now sizes those buffers down (Idle power).
+stage can size those buffers down (Idle power).
 
 Gates, enable flops and spare flops are left free for the tree builder,
 which builds a branch under each gate. The tree stage restitches the
@@ -955,7 +955,7 @@ leaf clusters                   at most 24 sinks within a 24 um diameter
 gate clusters                   at most 4 gates within 30 um
 buffers                         BUFx12 (LVT) for trunk and leaves, clock wires
                                 estimated on M5; after routing, the buffers
-                                over the clock gates are sized down (Idle
+                                over the clock gates can be sized down (Idle
                                 power)
 leaf slew                       60 ps at the typical corner; a leaf that
                                 exceeds it at the slow corner after the tree
@@ -1043,7 +1043,8 @@ makes every buffer a BUFx12 and balances the gated branches with delay
 buffers, and the 139 buffers that drive only clock gates or delay buffers
 took 1.50 mW, though each drives one to four gates.
 
-After its timing repairs the ECO stage takes two steps that change no
+With ``DMAP_ECO_IDLE_POWER`` set to 1 (``flow/config.mk``, 0 by default),
+the ECO stage takes two steps after its timing repairs that change no
 function:
 
 ================= =========================================================
@@ -1064,8 +1065,9 @@ clock gates       takes the smallest LVT buffer that moves the clock of no
                   stay
 ================= =========================================================
 
-Both steps lower full-load power as well. The figures of each run are in
-its run record.
+Both steps lower full-load power as well. The default leaves them out
+because the routing of the resized buffers' nets has not come out clean
+(run "Idle power"), so the flow builds the layout that was signed off.
 
 Power grid and layers
 ---------------------

@@ -430,3 +430,39 @@ standard-cell area that the flow reports.
      - 0
      - --
      - Record and update fixes
+   * - rel-29a
+     - 47c0aa4 (rel-24h's routed database)
+     - 12
+     - ECO stage: leakage tiers all back on a stale worst slack; its routing stopped on a wire with the tree's non-default rule
+     - 96,506
+     - +7.6
+     - 0
+     - 0
+     - 0
+     - 0
+     - --
+     - Idle power
+   * - rel-29b
+     - 47c0aa4, clock step alone (same routed database)
+     - 12
+     - ECO routing: 4 M2 shorts against held wires after 60 iterations, its design-rule check killed for want of memory
+     - 96,506
+     - +7.6
+     - 0
+     - 0
+     - 0
+     - 4
+     - --
+     - Idle power
+   * - rel-29c
+     - b39f6c7, routing continued at 6e190de (rel-24h's routed database)
+     - 12
+     - ECO stage with the idle power steps: 5 corner-spacing markers after 8 routing rounds; after extraction setup -8.7 ps SS, hold -3.1 ps FF; finished by hand for its power runs
+     - 96,508
+     - -8.7
+     - --
+     - 3
+     - 0
+     - 5
+     - --
+     - Idle power

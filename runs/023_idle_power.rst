@@ -1,0 +1,192 @@
+Idle power
+==========
+
+The layout of the run "Record and update fixes" (row rel-24h) signed off,
+but its idle standard-cell power was over the limit. This record gives the
+cause, read from the per-instance report of that run's idle power run, the
+two ECO steps that mend it, the trials of those steps, and the run that
+laid the block out again with them.
+
+What came out
+-------------
+
+The project's power-ratio report on rel-24h's three power runs (workload
+and idle from its ``make signoff``; quarter load run afterwards on the same
+database, since it had not finished)::
+
+   $ python3 scripts/power_ratios.py signoff-power-{workload,idle,quarter}/report.json
+   full_load_cell_power_mw 32.8667
+   FAIL idle_power_pct 15.41 (limit 15)
+   pass quarter_power_pct 32.83 (limit 40)
+
+Where the idle power goes
+-------------------------
+
+``instances.tsv`` of the idle run (TT, 20,000 cycles), summed by cell and
+by the clock net that each clock buffer drives, with the tree of the final
+database walked from each buffer to its register and gate clock pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - idle power (mW)
+   * - clock buffers in all
+     - 1,574 BUFx12 and a few others
+     - 3.07
+   * - of them, over the clock gates (driving only gates or delay buffers)
+     - 97 and 42 delay buffers
+     - 1.10 and 0.40
+   * - of them, over registers that no gate shuts
+     - 85
+     - 1.14
+   * - of them, to the macros and on cfg_clk
+     - 14 and 29
+     - 0.24 and 0.13
+   * - clock pins of registers that no gate shuts
+     - 1,102 SDFHx1
+     - 1.31
+   * - clock gates (ICGx1, own power)
+     - 294
+     - 0.10
+   * - leakage of all standard cells
+     - 100,390
+     - 0.49, of it SLVT 0.43
+   * - data cells, switching and internal
+     -
+     - under 0.2
+
+Idle power is clock and leakage; the data cells hold their operands. The
+buffers over the clock gates are the largest share that serves little: the
+tree builder makes every buffer a BUFx12 (``CTS_BUF_LIST``) and balances
+the gated branches with delay buffers, yet each of those buffers drives one
+to four gates. The 27 spare gates' share of them, each buffer's power
+shared out by the gates below it, is 0.19 mW (0.6 points of the ratio),
+against the 0.02 to 0.035 mW that the specification had estimated from the
+gates' own pins. The rise over release 1.1 (clock power 2.42 mW then, 3.23
+mW in sign-off's figure now) lies in this tree, which now has 292 gates
+and the spare gates among them. A swap of the 1,102 free-running registers
+to RVT would save 3.5% of their power (estimate on the same activity), so
+it was not taken.
+
+Fix
+---
+
+Two steps in the ECO stage after its timing repairs (``flow/eco.tcl``;
+specification, "Idle power"):
+
+- Leakage: SLVT data cells whose outputs keep 100 ps, then 50 ps, of setup
+  slack at both corners take LVT in the same layout. A cell goes back if it
+  lies on a path under the 10 ps margin, loads a net of such a path or
+  drives a side input of one of its cells. A tier at 25 ps left the worst
+  path 1.8 ps worse and went back whole.
+- Buffers over the clock gates: each BUFx12 that drives only gates or delay
+  buffers takes the smallest LVT buffer that moves no register or gate
+  clock below its input net by more than its slack less the margins (at
+  most 5 ps), with its loads' slew within 60 ps at the slow corner.
+
+Estimates on rel-24h's own activity (``sta::instance_power`` with the power
+runs' annotation, rel-24h's TT parasitics, so new wires are not counted):
+the leakage swap of 17,121 cells took idle from 5.06 to 4.81 mW and full
+load from 32.44 to 31.70 mW (LVT cells also switch with less internal
+power); the 97 resized buffers took both by 0.33 mW.
+
+Trials
+------
+
+Row rel-29a (ECO stage of 47c0aa4's first form on rel-24h's routed
+database, in a scratch clone): the leakage tiers went back whole, since
+after thousands of swaps the timer's worst slack was stale (-532 ps on a
+path that a full report put at +764 ps); the stage now finds the timing
+again in full after each tier (``sta::delays_invalid``). A trial on
+sign-off's SS parasitics then showed the last loss of 0.54 ps on the worst
+path: the timer carries the worst slew of a cell's inputs to its output, so
+LVT drivers of side inputs slowed it, and those go back too. The routing of
+that trial stopped on ``clknet_0_cfg_clk``, whose wire carries the tree's
+non-default rule, which ``flow/eco_route.py`` does not copy; such nets keep
+their buffers.
+
+Row rel-29b (the clock step alone, same database): 97 buffers resized and
+129 nets rerouted, but the router left four M2 shorts between the new pin
+access of delay buffers and held neighbours' wires for 60 iterations (26
+minutes), and the design-rule check that follows was killed for want of
+memory (26 GB beside the router's 22 GB)::
+
+   violation type: Short
+        srcs: net:delaynet_12_core_clk net:net14129
+        bbox = (186.9700, 68.6160) - (187.0070, 68.6340) on Layer M2
+
+``flow/eco_route.py`` now ends a round after 16 router iterations (739, 27,
+10, 5, 5 and then 4 violations) and releases held small signal nets that
+the router's own violations name, as it already did for the check's
+markers (efee3ef).
+
+The run
+-------
+
+Row rel-29c: ``make signoff SIGNOFF_FLAGS=--record FLOW_CORES=8`` in a
+clean clone of b39f6c7 on a copy of rel-24h's build, so that the flow went
+on from its routed database (d883bee's RTL) with the new ECO stage. The
+stage's first session gave::
+
+   [INFO FLW-0938] eco: leakage tier 100 ps, 13928 cells to LVT, 170 back, setup 7.9 ps, hold 3.9 ps
+   [INFO FLW-0938] eco: leakage tier 50 ps, 3199 cells to LVT, 2711 back, setup 7.9 ps, hold 3.9 ps
+   [INFO FLW-0940] eco: leakage tier 25 ps left setup at 6.02 ps against 7.86, all back
+   [INFO FLW-0939] eco: 97 of 97 clock buffers over gates resized, hold 4.5 ps, setup 8.7 ps
+   [INFO FLW-0922] eco: 2 cells added, 17256 resized, 0 moved, 0 removed, 129 nets to reroute
+
+Round 0 of its routing released the three held nets of its router's shorts
+(the scan enable of seven registers among them), and its checks then gave
+55, 16, 7, 4, 2, 1 and 5 corner-spacing markers (M2 and M3, between
+rerouted clock nets or released neighbours and held wires) after rounds 1
+and 3 to 8; each release brings new neighbours beside the rerouted wires.
+The step failed after four rounds; at 6e190de, which allows eight, the
+routing went on by hand from round 4's check in the same clone, and failed
+after round 8 with five markers left (176 nets rerouted, 8,098 s for the
+whole stage). The finish steps, the final report and the power runs were
+then run by hand on that routed database, so that its power could be
+measured; it is not a layout that can be signed off. After extraction its
+timing had moved further than the budgets on placement-time estimates
+allowed::
+
+   [INFO FLW-0920] eco after slow: setup -8.7 ps (2 failing), hold -1.1 ps (1 failing), ...
+   [INFO FLW-0920] eco after fast: setup 173.5 ps (0 failing), hold -14.8 ps (23 failing), ...
+   [INFO FLW-0930] eco: hold Vt round 1, 51 of 77 cells slowed, hold -3.8 ps
+   [INFO FLW-0937] eco: eco_clkbuf_0 to BUFx12_ASAP7_75t_SL, hold -3.1 ps
+
+Its power runs (``make power-run-workload``, ``-idle`` and ``-quarter`` on
+its final database) and the power-ratio report::
+
+   $ python3 scripts/power_ratios.py signoff-power-{workload,idle,quarter}/report.json
+   full_load_cell_power_mw 31.8292
+   pass idle_power_pct 14.17 (limit 15)
+   pass quarter_power_pct 31.85 (limit 40)
+
+.. list-table::
+   :header-rows: 1
+
+   * - standard-cell power at TT (mW)
+     - rel-24h
+     - rel-29c
+   * - full load
+     - 32.87
+     - 31.83
+   * - idle
+     - 5.07 (15.41%)
+     - 4.51 (14.17%)
+   * - quarter load
+     - 10.79 (32.83%)
+     - 10.14 (31.85%)
+
+So the two steps mend the idle ratio by 1.24 points, as estimated, but
+their layout misses routing and timing.
+
+The buffer step's budgets used the routed wires of the old buffers' nets,
+and the new wires of 129 clock nets moved the clocks further; the budget
+needs a margin for that, or the clock step's routing must come before the
+last timing repair.
+
+Since the steps' routing did not converge, ``DMAP_ECO_IDLE_POWER`` (0 by
+default, ``flow/config.mk``) now keeps them out of the flow, which builds
+rel-24h's layout again; the miss stands in ``tb/pending``.

@@ -19,17 +19,22 @@ average its nominal centre rather than at the calibrated factor
 (specification, "Record" and "Update engine"; design review F1 and F2).
 It also carries release 1.2's spare cells, with a clock gate for a few
 neighbouring clusters, and synthesizes a lane alone (specification,
-"Synthesis"). Main's layout: `make signoff SIGNOFF_FLAGS=--record` of
-main's RTL (commit d883bee) through detailed routing, and the ECO stage
-of commit 3f5cdcb on that routed database, gave SIGNOFF PASS (27 checks pass; setup +7.9 ps at SS, hold +0.006 ps at FF; run
+"Synthesis"). Main's layout is not signed off. `make signoff
+SIGNOFF_FLAGS=--record` of main's RTL (commit d883bee) through detailed
+routing, with the ECO stage of commit 3f5cdcb on that routed database (run
 "Record and update fixes", row rel-24h in `runs/runs.rst`,
-`runs/signoff.csv` its record). The scan shift, four-state check, final
-figures and clock report that follow sign-off in the same run pass; the
-power reports and the spare report had not finished when these records
-were written, and no `--release` run, views or release tag were made
-(open items). CI (`.ci/run`, empty HOME) passed on a
-clean checkout of commit e2da38c; the commits after it change the ECO
-stage, the layout picture script and documents.
+`runs/signoff.csv` its record), gave SIGNOFF PASS (27 checks; setup
++7.9 ps at SS, hold +0.006 ps at FF), and the scan shift, four-state check,
+final figures and clock report pass on it, but the project's power-ratio
+report fails: idle standard-cell power is 15.41% of full load against 15%
+(listed in `tb/pending`). Main's default flow rebuilds that layout. The ECO
+stage's idle power steps (specification, "Idle power"), which run only with
+`DMAP_ECO_IDLE_POWER=1`, were laid out once on rel-24h's routed database
+(run "Idle power", row rel-29c): their routing left five design-rule
+markers after eight rounds, so that layout was not signed off. No
+`--release` run, views or release tag were made. CI (`.ci/run`, empty
+HOME) passed on a clean checkout of commit 6e190de; the commits after it
+change the ECO stage's default, documents and run records.
 
 ## Targets and results
 
@@ -59,14 +64,14 @@ stage, the layout picture script and documents.
 | outline, fixed at RTL freeze | die <= 34,538 um2 | die 227.61 x 151.74 um (34,537.5 um2); 56.1% after the flow (1.0: 57.1%) | same die; 59.6% after the flow |
 | scan shift through every chain (`make netsim-scan`) | 16 chains pass | 16 of 16 on the final netlist, with the tracer of 14c84ca | 16 of 16 on the final netlist (9,537 scan flops) |
 | no control output unknown after reset (`make netsim-xcheck`) | 11 outputs known | 11 of 11 on the final netlist | 11 of 11 on the final netlist |
-| idle and quarter-load standard-cell power, 20,000 cycles each | <= 15% and <= 40% of full load | idle 14.30%, quarter 32.12% of 31.71 mW (`make power-reports`); margins 0.70 and 7.88 points | idle 15.41% of 32.87 mW (MISS, over the 15% limit; from the signoff power runs of `make power-reports`, workload and idle, total minus macro power); quarter load not finished |
+| idle and quarter-load standard-cell power, 20,000 cycles each | <= 15% and <= 40% of full load | idle 14.30%, quarter 32.12% of 31.71 mW (`make power-reports`); margins 0.70 and 7.88 points | idle 15.41% (MISS), quarter 32.83% of 32.87 mW (`scripts/power_ratios.py` on the three power runs of `make power-reports`) |
 | floorplan and scan targets (`scripts/check_floorplan.tcl`) | pass | all items pass | all items pass (CI) |
 
 The main column's layout figures come from rel-24h (run "Record and
 update fixes"): its sign-off run and the project's scripts that followed
 it in the same `make signoff` (scan shift, four-state check, final
-figures, clock report); the power reports had not finished when these
-records were written.
+figures, clock report, the workload and idle power runs); its quarter-load
+power run was made afterwards on the same final database.
 
 Macro timing and power rest on typical-only macro views and are
 estimates.
@@ -129,9 +134,8 @@ Verilator, Icarus Verilog, KLayout, Python 3 with pytest.
 
 ## Open items
 
-Open items of a sign-off run stand in `tb/pending`, the project's only
-list; it is empty, since release 1.1 and main's run rel-24h have nothing
-open at sign-off. These misses and weaknesses stay
+Open items stand in `tb/pending`, the project's only list, which holds
+the idle power miss of main's layout. These misses and weaknesses stay
 listed:
 
 - Main's layout (run "Record and update fixes", row rel-24h):
@@ -139,14 +143,31 @@ listed:
   d883bee's RTL, with hold at the fast corner of +0.006 ps (the scan path
   `u_desc/p1_base[21]` to `u_desc/p1_base[53]/SI`, behind the ECO stage's
   clock buffer) and setup at the slow corner of +7.9 ps (the update
-  engine's sum scan). No margin is left on that hold path. Scan shift
-  (16 chains), the four-state check, final figures and clock report pass
-  on it; its power reports, spare report, a `--release` run, the views and
-  a release tag were not finished or made.
-- Miss: idle standard-cell power of main is 15.41% of full load (5.07 of
-  32.87 mW at TT, rel-24h's power runs of workload and idle; limit 15%;
-  release 1.1 had 14.30%). The quarter-load run and the ratio table of
-  `make power-reports` had not finished. Not yet analysed by unit.
+  engine's sum scan). No margin is left on that hold path. Its spare
+  report, a `--release` run, the views and a release tag were not made.
+- Miss: idle standard-cell power of main's layout is 15.41% of full load
+  (5.07 of 32.87 mW at TT; limit 15%; release 1.1 had 14.30%). Of the idle
+  power, clock buffers take 3.07 mW, the clock pins of the 1,102 registers
+  that no gate shuts 1.31 mW and leakage 0.49 mW (0.43 mW SLVT); the 139
+  BUFx12 buffers that drive only clock gates or delay buffers take
+  1.50 mW, 0.19 mW of it for the 27 spare gates (run "Idle power"). The
+  ECO stage's idle power steps (an SLVT-to-LVT swap of data cells with
+  slack, and smaller buffers over the clock gates) gave 14.17% idle and
+  31.85% quarter load of 31.83 mW on their layout (row rel-29c, power runs
+  on its final database), but their ECO routing of 129 nets did not come
+  out clean (55, 16, 7, 4, 2, 1 and 5 corner-spacing markers after rounds
+  1 and 3 to 8), and the new clock wires left setup at -8.7 ps (SS) and
+  hold at -3.1 ps (FF) on the ECO stage's extraction. This is the first
+  attempt at the target.
+- The tree stage makes every clock buffer a BUFx12 (`CTS_BUF_LIST`),
+  including the buffers over the clock gates and the tree builder's delay
+  buffers; smaller ones there would need a new run of the flow from the
+  tree stage.
+- The leakage step's tier at 25 ps of slack goes back whole on rel-24h's
+  database (it left the worst setup 1.8 ps below its start).
+- The ECO routing's design-rule check reads the whole database (26 GB) and
+  the router keeps up to 22 GB, so each runs in a process of its own; two
+  such processes at once do not fit the machine's 47 GB.
 - The tree stage's split of a leaf clock net (flow/post_cts.tcl) moves the
   far half of its registers behind a new buffer and leaves the near half on
   the old one, even where the whole group lies far from it: on main's run
