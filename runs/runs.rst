@@ -458,7 +458,7 @@ standard-cell area that the flow reports.
      - b39f6c7, routing continued at 6e190de (rel-24h's routed database)
      - 12
      - ECO stage with the idle power steps: 5 corner-spacing markers after 8 routing rounds; after extraction setup -8.7 ps SS, hold -3.1 ps FF; finished by hand for its power runs
-     - 96,508
+     - 96,506
      - -8.7
      - --
      - 3
