@@ -180,7 +180,16 @@ its final database) and the power-ratio report::
      - 10.14 (31.85%)
 
 So the two steps mend the idle ratio by 1.24 points, as estimated, but
-their layout misses routing and timing.
+their layout misses routing and timing. Sign-off of that database
+(``make signoff-run``, not a record) gave SIGNOFF FAIL with 26 checks
+passed (drc, lvs, equiv, clocks, gatesim 24 of 24 and ir among them)::
+
+   FAIL  slack        39 of 42 items passed
+         fail setup/func/SS: -0.008737 ns, u_lane_1/g_bit[6].s6_byte[3]$_SDFF_PP0_/QN to u_record/re_bin2_q[15]$_DFF_P_/D; 2 of 20253 endpoints miss
+         fail hold/func/FF: -0.003081 ns, u_lane_1/g_dim[0].s3_level[1]$_DFF_P_/QN to u_lane_1/g_bit[2].g_magnitude.g_wide.s4_p_far$_DFF_P_/D; 3 of 20251 endpoints miss
+   FAIL  routing      5 of 7 items passed
+         fail rules/Corner_Spacing/M2: 3 ... net12188 and u_update/_01361_ at 106.263 123.021 um, ...
+         fail rules/Corner_Spacing/M3: 2 ... clknet_3_2__leaf_core_clk and u_update/net10500 at 106.407 114.615 um, ...
 
 The buffer step's budgets used the routed wires of the old buffers' nets,
 and the new wires of 129 clock nets moved the clocks further; the budget

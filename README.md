@@ -33,8 +33,8 @@ stage's idle power steps (specification, "Idle power"), which run only with
 (run "Idle power", row rel-29c): their routing left five design-rule
 markers after eight rounds, so that layout was not signed off. No
 `--release` run, views or release tag were made. CI (`.ci/run`, empty
-HOME) passed on a clean checkout of commit 6e190de; the commits after it
-change the ECO stage's default, documents and run records.
+HOME) passed on a clean checkout of commit c148b99; the commits after it
+change documents and run records.
 
 ## Targets and results
 
@@ -157,8 +157,9 @@ listed:
   on its final database), but their ECO routing of 129 nets did not come
   out clean (55, 16, 7, 4, 2, 1 and 5 corner-spacing markers after rounds
   1 and 3 to 8), and the new clock wires left setup at -8.7 ps (SS) and
-  hold at -3.1 ps (FF) on the ECO stage's extraction. This is the first
-  attempt at the target.
+  hold at -3.1 ps (FF); sign-off of that database failed on routing (five
+  corner-spacing markers) and slack, with 26 checks passed. This is the
+  first attempt at the target.
 - The tree stage makes every clock buffer a BUFx12 (`CTS_BUF_LIST`),
   including the buffers over the clock gates and the tree builder's delay
   buffers; smaller ones there would need a new run of the flow from the
