@@ -1067,7 +1067,8 @@ clock gates       takes the smallest LVT buffer that moves the clock of no
 
 Both steps lower full-load power as well. The default leaves them out
 because the routing of the resized buffers' nets has not come out clean
-(run "Idle power"), so the flow builds the layout that was signed off.
+(run "Idle power"), so the flow takes the steps of the layout that was
+signed off.
 
 Power grid and layers
 ---------------------

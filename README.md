@@ -27,7 +27,9 @@ routing, with the ECO stage of commit 3f5cdcb on that routed database (run
 +7.9 ps at SS, hold +0.006 ps at FF), and the scan shift, four-state check,
 final figures and clock report pass on it, but the project's power-ratio
 report fails: idle standard-cell power is 15.41% of full load against 15%
-(listed in `tb/pending`). Main's default flow rebuilds that layout. The ECO
+(listed in `tb/pending`). Main's default flow leaves the ECO stage's new
+steps out, so it builds that layout by the same steps; it has not been run
+again from a clean checkout since. The ECO
 stage's idle power steps (specification, "Idle power"), which run only with
 `DMAP_ECO_IDLE_POWER=1`, were laid out once on rel-24h's routed database
 (run "Idle power", row rel-29c): their routing left five design-rule
