@@ -77,9 +77,10 @@ export DMAP_PORT_HOLD_MARGIN = 21
 # The ECO stage reads its own extraction, whose worst hold lay 2.4 ps under
 # sign-off's in the run "Release run".
 export DMAP_ECO_HOLD_MARGIN = 3
-# the ECO stage's idle power steps (specification, "Idle power"), off
-# until their routing is clean
-export DMAP_ECO_IDLE_POWER ?= 0
+# idle power steps (specification, "Idle power"): tree sizes the buffers
+# over the clock gates at the tree stage and swaps leaky cells in the ECO
+# stage; eco does both in the ECO stage (run "Idle power"); off, neither
+export DMAP_IDLE_POWER ?= tree
 export SLEW_MARGIN = 10
 # fanout limit of the flow's own, set after the clock tree (flow/post_cts.tcl)
 export DMAP_MAX_FANOUT = 64

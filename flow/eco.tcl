@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(DMAP_FLOW)/clock_power.tcl
 
 # A second round can start from this stage's own database.
 set eco_input 5_2_route
@@ -308,12 +309,6 @@ proc faster_master {master} {
   return [[ord::get_db] findMaster $stem[dict get {R L L SL} $vt]]
 }
 
-# Spare cells keep their cells and flavours through every repair: gates
-# and ties are dont_touch, spare flops go by name.
-proc spare_cell {inst} {
-  expr {[$inst isDoNotTouch] || [string match spare_* [$inst getName]]}
-}
-
 proc data_cell {inst} {
   set master [$inst getMaster]
   if {[spare_cell $inst]} {
@@ -420,10 +415,6 @@ proc slower_master {master} {
     return NULL
   }
   return [[ord::get_db] findMaster $stem[dict get {SL L L R} $vt]]
-}
-
-proc swap_master {inst master} {
-  replace_cell [sta::find_instance [$inst getName]] [lindex [get_lib_cells [$master getName]] 0]
 }
 
 proc worst_output_setup {inst} {
@@ -625,164 +616,6 @@ proc leakage_vt_swap {block tiers} {
   return $swapped
 }
 
-# register, gate and macro clock pins below a clock net, through the
-# tree's buffers and the clock gates
-proc clock_sink_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|CKINV|INV)} $master]} {
-      set output [$inst findITerm Y]
-    } else {
-      lappend pins [sta::find_pin [string cat [$inst getName] / [[$iterm getMTerm] getName]]]
-      if {![string match ICG* $master] || [[$iterm getMTerm] getName] ne "CLK"} {
-        continue
-      }
-      set output [$inst findITerm GCLK]
-    }
-    if {[$output getNet] ne "NULL"} {
-      lappend pins {*}[clock_sink_pins [$output getNet]]
-    }
-  }
-  return $pins
-}
-
-# How far the clock of a register or gate may move (ps), from the worst
-# slack of its data pins over both corners, less the stage's margins:
-# later at the slow corner costs the paths that it launches, earlier the
-# paths that it captures, and the same for hold at the fast corner.
-# Returns {earlier later} for the late arrival, then for the early one.
-proc clock_shift_budget {pin limit} {
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if {[[$inst getMaster] isBlock]} {
-    return [list 0 0 0 0]
-  }
-  set worst [dict create capture_max 1e30 capture_min 1e30 launch_max 1e30 launch_min 1e30]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-      continue
-    }
-    set side [expr {[$iterm isOutputSignal] ? "launch" : "capture"}]
-    set data_pin [sta::find_pin [string cat [$inst getName] / [[$iterm getMTerm] getName]]]
-    foreach check {max min} {
-      set slack [get_property $data_pin slack_$check]
-      if {$slack ne "INF" && $slack < [dict get $worst ${side}_$check]} {
-        dict set worst ${side}_$check $slack
-      }
-    }
-  }
-  set setup_margin $::env(SETUP_SLACK_MARGIN)
-  set hold_margin $::env(DMAP_ECO_HOLD_MARGIN)
-  lmap {key margin} [list capture_max $setup_margin launch_max $setup_margin \
-      launch_min $hold_margin capture_min $hold_margin] {
-    expr {min($limit, max(0.0, [dict get $worst $key] - $margin))}
-  }
-}
-
-# Clock power. The tree builder balances the gated branches with delay
-# buffers, and it makes these and the buffers over the clock gates of the
-# tree's one cell, BUFx12, though each drives one to four gates: at d883bee
-# the 42 delay buffers and 97 other buffers over the gates took 1.50 of the
-# 5.07 mW of idle standard-cell power. Each such buffer takes the smallest
-# LVT buffer that moves the clock of every register and gate below its
-# input net by no more than their slack allows (clock_shift_budget), up to
-# the limit (ps), and keeps the slew at its loads within the clock-pin
-# slew limit at the slow corner. Buffers that drive registers stay.
-proc clock_buffer_resize {block limit} {
-  set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10}
-  set candidates {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getName] ne "BUFx12_ASAP7_75t_L" || [spare_cell $inst]} {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    set input [[$inst findITerm A] getNet]
-    if {$output eq "NULL" || $input eq "NULL" || [$output getSigType] ne "CLOCK"} {
-      continue
-    }
-    # flow/eco_route.py copies no non-default rule, so the tree's root nets
-    # keep their wires
-    if {[$input getNonDefaultRule] ne "NULL" || [$output getNonDefaultRule] ne "NULL"} {
-      continue
-    }
-    set gates_only 1
-    set loads {}
-    foreach iterm [$output getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set load [$iterm getInst]
-      if {!([string match ICG* [[$load getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK")
-          && ![string match delaybuf_* [$load getName]]} {
-        set gates_only 0
-      }
-      lappend loads [sta::find_pin [string cat [$load getName] / [[$iterm getMTerm] getName]]]
-    }
-    if {$gates_only && [llength $loads] > 0} {
-      lappend candidates [list $inst $loads [clock_sink_pins $input]]
-    }
-  }
-
-  # arrivals and budgets before any change
-  set start {}
-  foreach candidate $candidates {
-    foreach pin [lindex $candidate 2] {
-      set name [get_full_name $pin]
-      if {![dict exists $start $name]} {
-        dict set start $name [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] \
-          {*}[clock_shift_budget $pin $limit]]
-      }
-    }
-  }
-
-  set resized {}
-  foreach candidate $candidates {
-    lassign $candidate inst loads pins
-    set master [$inst getMaster]
-    set chosen ""
-    foreach size $sizes {
-      set other [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
-      swap_master $inst $other
-      set fits 1
-      foreach pin $loads {
-        if {[get_property $pin slew_max] > $::clock_slew_limit} {
-          set fits 0
-        }
-      }
-      foreach pin $pins {
-        if {!$fits} {
-          break
-        }
-        lassign [dict get $start [get_full_name $pin]] late early late_earlier late_later early_earlier early_later
-        set late_shift [expr {[get_property $pin arrival_max_rise] - $late}]
-        set early_shift [expr {[get_property $pin arrival_min_rise] - $early}]
-        if {$late_shift > $late_later + 0.02 || -$late_shift > $late_earlier + 0.02
-            || $early_shift > $early_later + 0.02 || -$early_shift > $early_earlier + 0.02} {
-          set fits 0
-        }
-      }
-      if {$fits} {
-        set chosen [$other getName]
-        break
-      }
-    }
-    if {$chosen eq ""} {
-      swap_master $inst $master
-      continue
-    }
-    dict set resized [$inst getName] $chosen
-  }
-  utl::info FLW 939 [format "eco: %d of %d clock buffers over gates resized, hold %.1f ps, setup %.1f ps" \
-    [dict size $resized] [llength $candidates] [sta::worst_slack -min] [sta::worst_slack -max]]
-  return $resized
-}
-
 # Routing checks, fill, figures after and the summary. After a repair
 # with new cells the routing comes from flow/eco_route.py, which fails on
 # any violation it leaves.
@@ -946,16 +779,21 @@ if {$repair_hold && !$repair_design} {
 }
 set swapped [dict merge $aligned $swapped]
 
-# Idle power, once timing is repaired (specification, "Idle power"). Off
-# by default: the routing of the resized clock buffers' nets left five
-# design-rule markers after eight rounds (run "Idle power").
+# Idle power, once timing is repaired (specification, "Idle power"): the
+# leakage swap, which keeps every cell's layout and so reroutes nothing,
+# and with DMAP_IDLE_POWER = eco the buffers over the clock gates too, whose
+# nets are then rerouted here (run "Idle power": five design-rule markers
+# left after eight rounds). With DMAP_IDLE_POWER = tree the tree stage has
+# sized those buffers (flow/post_cts.tcl).
 set clock_power 0
-if {$::env(DMAP_ECO_IDLE_POWER)} {
+if {$::env(DMAP_IDLE_POWER) in {tree eco}} {
   set leaky [leakage_vt_swap $block {100 50 25}]
   set swapped [dict merge $swapped $leaky]
   set middle [figures]
   print_figures "after the leakage swap" $middle
-  set clock_power [expr {!$test_trigger}]
+  set clock_power [expr {$::env(DMAP_IDLE_POWER) eq "eco" && !$test_trigger}]
+} elseif {$::env(DMAP_IDLE_POWER) ne "off"} {
+  utl::error FLW 941 "DMAP_IDLE_POWER is $::env(DMAP_IDLE_POWER), not off, tree or eco"
 }
 
 if {!$repair_design && !$repair_setup && !$repair_hold && [dict size $clock_slews] == 0 && !$clock_power} {
@@ -991,7 +829,7 @@ if {!$repair_design && !$repair_setup && !$repair_hold && [dict size $clock_slew
   # resizer leave the parasitics inconsistent for any later timing query
   # here (EST-0104), and the finish step times them from a new extraction.
   if {$clock_power} {
-    clock_buffer_resize $block 5.0
+    clock_buffer_resize $block 5.0 eco
   }
   if {[dict size $clock_slews] > 0} {
     split_clock_loads $block $clock_slews

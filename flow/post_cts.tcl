@@ -159,6 +159,17 @@ utl::info FLW 913 [format "cts: %d delay buffers on cfg_clk, mean arrival %.1f p
 source $::env(DMAP_SDC)
 estimate_parasitics -placement
 
+# Idle power (specification, "Idle power"): the buffers over the clock
+# gates take the smallest buffer that keeps the gates' clocks within 5 ps,
+# ahead of the repairs and of routing.
+if {$::env(DMAP_IDLE_POWER) eq "tree"} {
+  source $::env(DMAP_FLOW)/clock_power.tcl
+  set ::clock_slew_limit $clock_slew_limit
+  clock_buffer_resize $block 5.0 cts
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # The hooks above lengthen nets that placement had repaired: a clock gate and
 # its copies move to their register groups, away from the drivers of their
 # enable and test enable, and the scan chains take a new order. And routing
