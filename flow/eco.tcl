@@ -793,7 +793,7 @@ if {$::env(DMAP_IDLE_POWER) in {tree eco}} {
   print_figures "after the leakage swap" $middle
   set clock_power [expr {$::env(DMAP_IDLE_POWER) eq "eco" && !$test_trigger}]
 } elseif {$::env(DMAP_IDLE_POWER) ne "off"} {
-  utl::error FLW 941 "DMAP_IDLE_POWER is $::env(DMAP_IDLE_POWER), not off, tree or eco"
+  utl::error FLW 942 "DMAP_IDLE_POWER is $::env(DMAP_IDLE_POWER), not off, tree or eco"
 }
 
 if {!$repair_design && !$repair_setup && !$repair_hold && [dict size $clock_slews] == 0 && !$clock_power} {
