@@ -846,8 +846,8 @@ for each row, the 18 more gates and 4 fewer enable flops cost an estimated
 cells' data. The idle run of the run "Record and update fixes" measured
 more: the buffers over the clock gates carried 0.19 mW for the 27 spare
 gates (each buffer's power shared out by the gates below it), since a gate
-loads the tree that feeds the gates, whose buffers toggle in idle. The ECO
-stage can size those buffers down (Idle power).
+loads the tree that feeds the gates, whose buffers toggle in idle. The
+tree stage sizes those buffers down (Idle power).
 
 Gates, enable flops and spare flops are left free for the tree builder,
 which builds a branch under each gate. The tree stage restitches the
@@ -1043,32 +1043,38 @@ makes every buffer a BUFx12 and balances the gated branches with delay
 buffers, and the 139 buffers that drive only clock gates or delay buffers
 took 1.50 mW, though each drives one to four gates.
 
-With ``DMAP_ECO_IDLE_POWER`` set to 1 (``flow/config.mk``, 0 by default),
-the ECO stage takes two steps after its timing repairs that change no
-function:
+Two steps change no function and lower idle power (``DMAP_IDLE_POWER``
+in ``flow/config.mk``, ``tree`` by default):
 
 ================= =========================================================
 step              rule
 ================= =========================================================
-leakage           an SLVT data cell whose outputs keep 100 ps of setup
-                  slack at both corners, then 50 ps, takes LVT in the same
-                  layout; a cell goes back if it lies on a path under the
-                  setup margin, loads a net of such a path or drives a side
-                  input of one of its cells, since the timer carries the
-                  worst input slew to a cell's output
-buffers over the  a BUFx12 that drives only clock gates or delay buffers
-clock gates       takes the smallest LVT buffer that moves the clock of no
-                  register or gate below its input net by more than that
-                  register's slack less the stage's margins (at most 5 ps),
-                  with the slew at its loads within 60 ps at the slow
-                  corner; buffers on nets with the tree's non-default rule
-                  stay
+buffers over the  at the tree stage (``flow/post_cts.tcl``), after the
+clock gates       leaf splits and the cfg_clk delay chain and before any
+                  repair: a BUFx12 that drives only clock gates or delay
+                  buffers takes the smallest LVT buffer that moves the
+                  clock of no register or gate below its input net by more
+                  than 5 ps either way, with the slew at its loads within
+                  45 ps at the slow corner on placement estimates (three
+                  quarters of the 60 ps limit, since routed wires read
+                  slower); each swapped buffer's two nets are estimated
+                  again before the arrivals are read. The repairs and the
+                  routing that follow take the new buffers as they find
+                  them, so no clock net is rerouted by an ECO
+leakage           in the ECO stage, after its timing repairs: an SLVT data
+                  cell whose outputs keep 100 ps of setup slack at both
+                  corners, then 50 ps, takes LVT in the same layout; a cell
+                  goes back if it lies on a path under the setup margin,
+                  loads a net of such a path or drives a side input of one
+                  of its cells, since the timer carries the worst input
+                  slew to a cell's output. A tier at 25 ps is tried and
+                  goes back whole if the worst slack falls
 ================= =========================================================
 
-Both steps lower full-load power as well. The default leaves them out
-because the routing of the resized buffers' nets has not come out clean
-(run "Idle power"), so the flow takes the steps of the layout that was
-signed off.
+Both steps lower full-load power as well. With ``DMAP_IDLE_POWER`` set to
+``eco`` the ECO stage sizes the buffers itself, within each register's
+slack less the stage's margins, and reroutes their nets; that routing did
+not come out clean (run "Idle power"). ``off`` leaves both steps out.
 
 Power grid and layers
 ---------------------

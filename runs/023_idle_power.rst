@@ -4,8 +4,9 @@ Idle power
 The layout of the run "Record and update fixes" (row rel-24h) signed off,
 but its idle standard-cell power was over the limit. This record gives the
 cause, read from the per-instance report of that run's idle power run, the
-two ECO steps that mend it, the trials of those steps, and the run that
-laid the block out again with them.
+two steps that mend it, their trials, the ECO run that laid the block out
+with both in the ECO stage (rel-29c) and the run that sized the clock
+buffers at the tree stage instead (rel-30a), which signed off.
 
 What came out
 -------------
@@ -70,11 +71,11 @@ and the spare gates among them. A swap of the 1,102 free-running registers
 to RVT would save 3.5% of their power (estimate on the same activity), so
 it was not taken.
 
-Fix
----
+Fix, first form
+---------------
 
-Two steps in the ECO stage after its timing repairs (``flow/eco.tcl``;
-specification, "Idle power"):
+Two steps in the ECO stage after its timing repairs (``flow/eco.tcl``; the
+buffer step moved to the tree stage afterwards, below):
 
 - Leakage: SLVT data cells whose outputs keep 100 ps, then 50 ps, of setup
   slack at both corners take LVT in the same layout. A cell goes back if it
@@ -197,5 +198,105 @@ needs a margin for that, or the clock step's routing must come before the
 last timing repair.
 
 Since the steps' routing did not converge, ``DMAP_ECO_IDLE_POWER`` (0 by
-default, ``flow/config.mk``) now keeps them out of the flow, which builds
-rel-24h's layout again; the miss stands in ``tb/pending``.
+default) then kept them out of the flow (2881660), which built rel-24h's
+layout again, and the miss stood in ``tb/pending``.
+
+The buffers at the tree stage (row rel-30a)
+-------------------------------------------
+
+Second attempt: the buffer step moves to the tree stage's hook
+(``flow/post_cts.tcl``, 50ffed7), after the leaf splits and the cfg_clk
+delay chain and ahead of every repair, so that the repairs, global and
+detailed routing take the new buffers as they find them and no ECO
+reroutes a clock net. Slack before the repairs says little (worst setup
+near -200 ps there), so each clock below a resized buffer may move by
+5 ps either way, and the slew at its loads stays within 45 ps on
+placement estimates. The leakage swap stays in the ECO stage, since a
+flavour keeps the cell's layout. ``DMAP_IDLE_POWER`` (``flow/config.mk``)
+is ``tree`` by default; ``eco`` gives the steps of rel-29c.
+
+A trial of the step on rel-24h's tree database (``4_cts.odb``, placement
+estimates) first resized 5 of 102 buffers and put setup from -10.3 to
+-26.0 ps: after ``replace_cell`` the buffer's nets had no parasitics until
+the resizer's next estimate, so the timer read bare pins, and the clocks
+below a buffer arrived 40 to 60 ps early at any size (``clkbuf_leaf_9``:
+-58.7 ps as read, -2.7 ps with its nets estimated again, the same as after
+a full ``estimate_parasitics``). The step now estimates both nets of a
+swapped buffer again (``est::estimate_parasitic_net``); the trial then
+resized 99 of 102, and that database's worst setup went from -10.3 to
+-10.1 ps and its worst hold from -52.7 to -56.4 ps on the estimates. On
+rel-24h's final database with its own activity and TT parasitics, those
+99 sizes took idle standard-cell power from 5.06 to 4.69 mW and full load
+from 32.44 to 32.06 mW (estimate by ``sta::instance_power``).
+
+The run: ``make signoff SIGNOFF_FLAGS=--record FLOW_CORES=8`` in a clean
+clone of 1d551a3 (its tree stage from 50ffed7, which differs in one error
+message's number) on a copy of rel-24h's build with every result from the
+tree stage on removed, so synthesis, floorplan and placement are
+rel-24h's (d883bee's RTL, main's), not run again. From the log::
+
+   [INFO FLW-0939] cts: 102 of 102 clock buffers over gates resized, hold -51.2 ps, setup -198.0 ps
+   [INFO FLW-0917] cts: mean arrival at the slow corner, registers 391.0 ps, macros 390.0 ps
+   worst slack max -11.27            (tree stage, after its repairs)
+   global route: 0 overflow; repair to -18.2 ps, 23 endpoints
+   detailed route: 32,551, 4,224, 2,811, 70, 10, 10, then 0 violations
+   [INFO FLW-0920] eco as routed slow: setup -1.3 ps (1 failing), hold 6.8 ps (0 failing), ...
+   [INFO FLW-0920] eco as routed fast: setup 176.8 ps (0 failing), hold -1.9 ps (2 failing), ...
+   [INFO FLW-0929] eco: Vt round 1, 50 cells swapped, setup 6.9 ps
+   [INFO FLW-0938] eco: leakage tier 100 ps, 13709 cells to LVT, 228 back, setup 6.9 ps, hold 3.3 ps
+   [INFO FLW-0938] eco: leakage tier 50 ps, 3324 cells to LVT, 2111 back, setup 6.9 ps, hold 3.3 ps
+   [INFO FLW-0938] eco: leakage tier 25 ps, 914 cells to LVT, 6326 back, setup 6.9 ps, hold 3.3 ps
+   [INFO FLW-0922] eco: 3 cells added, 18001 resized, 0 moved, 0 removed, 6 nets to reroute
+   [eco_route] 9 nets rerouted, 0 routing violations, 0 unrouted, 0 design-rule markers on them after 1 rounds of blockages
+   [INFO FLW-0930] eco: hold Vt round 1, 12 of 13 cells slowed, hold 2.2 ps
+
+The six nets are the clock-slew split of 16 register clock pins on three
+leaf nets of the descriptor unit (three buffers, as in rel-24h); round 0
+of their routing found four corner-spacing markers, released three small
+neighbours and made one blockage, and round 1 left none. Stage times (s):
+tree 957, global route 1,007, detailed route 6,634 (32.9 GB peak), ECO
+stage 898, final report 277.
+
+Sign-off: SIGNOFF PASS, 27 checks passed (lock, frozen, antenna,
+rebuilt, levels, faults and record not applicable); ``runs/signoff.csv``
+is its record. Setup +6.9 ps at SS (``u_update/scan_word_index[2]`` to
+``scan_bin1[15]``), +147.6 TT, +209.5 FF; hold +3.3 ps at FF
+(``u_record/beat_layer[2]`` to ``header_word[97]``), +9.4 TT, +15.8 SS;
+clock-pin slew 55.4 ps at TT; static drop 1.19% VDD, 1.22% VSS; routing,
+DRC and LVS pass; gatesim 24 of 24. The project's scripts in the same
+``make signoff`` all passed: scan shift 16 of 16 chains, four-state check
+11 of 11, final figures (SLVT 8.1% of 100,515 standard cells, utilization
+59.6%), clock report, spare report, and the power reports::
+
+   $ python3 scripts/power_ratios.py --reports build/views/power signoff-power-{workload,idle,quarter}/report.json
+   full_load_cell_power_mw 31.7463
+   pass idle_power_pct 13.98 (limit 15)
+   pass quarter_power_pct 31.72 (limit 40)
+
+.. list-table::
+   :header-rows: 1
+
+   * - standard-cell power at TT (mW)
+     - rel-24h
+     - rel-30a
+   * - full load
+     - 32.87
+     - 31.75
+   * - idle
+     - 5.07 (15.41%)
+     - 4.44 (13.98%)
+   * - quarter load
+     - 10.79 (32.83%)
+     - 10.07 (31.72%)
+   * - clock power in idle (sign-off's figure, macros' clock pins included)
+     - 3.23
+     - 2.87
+   * - leakage in idle (sign-off's figure, macros included)
+     - 1.53
+     - 1.26
+
+The power-ratio report fails on rel-24h's runs and passes on rel-30a's.
+The clock report of rel-30a counts 34 BUFx4f, 19 BUFx6f, 19 BUFx2, 18
+BUFx3, 14 BUFx10, 5 BUFx4, 3 BUFx5 and 3 BUFx8 in the tree besides 1,480
+BUFx12, and 328 hold buffers (250 on input ports, 74 scan shift, 4
+functional).

@@ -466,3 +466,15 @@ standard-cell area that the flow reports.
      - 5
      - --
      - Idle power
+   * - rel-30a
+     - 1d551a3 (tree stage of 50ffed7; rel-24h's placement)
+     - 12
+     - SIGNOFF PASS (27 checks): setup +6.9 ps SS, hold +3.3 ps FF; idle power 13.98%, quarter 31.72% of 31.75 mW
+     - 100,515 (after the flow)
+     - +6.9
+     - 0
+     - 0
+     - 0
+     - 0
+     - 13,457
+     - Idle power

@@ -19,37 +19,33 @@ average its nominal centre rather than at the calibrated factor
 (specification, "Record" and "Update engine"; design review F1 and F2).
 It also carries release 1.2's spare cells, with a clock gate for a few
 neighbouring clusters, and synthesizes a lane alone (specification,
-"Synthesis"). Main's layout is not signed off. `make signoff
-SIGNOFF_FLAGS=--record` of main's RTL (commit d883bee) through detailed
-routing, with the ECO stage of commit 3f5cdcb on that routed database (run
-"Record and update fixes", row rel-24h in `runs/runs.rst`,
-`runs/signoff.csv` its record), gave SIGNOFF PASS (27 checks; setup
-+7.9 ps at SS, hold +0.006 ps at FF), and the scan shift, four-state check,
-final figures and clock report pass on it, but the project's power-ratio
-report fails: idle standard-cell power is 15.41% of full load against 15%
-(listed in `tb/pending`). Main's default flow leaves the ECO stage's new
-steps out, so it builds that layout by the same steps; it has not been run
-again from a clean checkout since. The ECO
-stage's idle power steps (specification, "Idle power"), which run only with
-`DMAP_ECO_IDLE_POWER=1`, were laid out once on rel-24h's routed database
-(run "Idle power", row rel-29c): their routing left five design-rule
-markers after eight rounds, so that layout was not signed off. No
-`--release` run, views or release tag were made. CI (`.ci/run`, empty
-HOME) passed on a clean checkout of commit c148b99; the commits after it
-change documents and run records.
+"Synthesis"). Main's layout signs off: `make signoff
+SIGNOFF_FLAGS=--record` at commit 1d551a3 (run "Idle power", row rel-30a
+in `runs/runs.rst`, `runs/signoff.csv` its record) gave SIGNOFF PASS (27
+checks; setup +6.9 ps at SS, hold +3.3 ps at FF), and the project's
+scripts that follow it in the same `make signoff` all pass: scan shift,
+four-state check, final figures, clock report, spare report and the power
+reports (idle 13.98%, quarter load 31.72% of 31.75 mW). That run sized the
+buffers over the clock gates at the tree stage and swapped leaky cells in
+the ECO stage (specification, "Idle power"); it began from the placement
+of the run "Record and update fixes" (d883bee's RTL, main's) on a copy of
+that build, so synthesis, floorplan and placement were not run again from
+a clean checkout. No `--release` run, views or release tag were made. CI
+(`.ci/run`, empty HOME) passed on a clean checkout of commit 1d551a3; the
+commits after it change documents and run records.
 
 ## Targets and results
 
-| target | limit | release 1.1 (release-12j) | main (rel-24h, ECO stage of 3f5cdcb) |
+| target | limit | release 1.1 (release-12j) | main (rel-30a, commit 1d551a3) |
 |---|---|---|---|
-| core_clk 1.0 GHz, cfg_clk 500 MHz, setup | slack >= 0 in func and shift, SS, TT and FF | +2.5 ps at SS (1.0: +16.6); +156.4 TT, +201.6 FF | +7.9 ps at SS; +120.1 TT, +172.7 FF (sign-off) |
-| hold | slack >= 0 | +3.7 ps at FF, +10.1 TT, +17.4 SS (1.0: +6.1 FF, +21.3 SS) | +0.006 ps at FF (no margin), +10.4 TT, +14.2 SS (sign-off) |
+| core_clk 1.0 GHz, cfg_clk 500 MHz, setup | slack >= 0 in func and shift, SS, TT and FF | +2.5 ps at SS (1.0: +16.6); +156.4 TT, +201.6 FF | +6.9 ps at SS; +147.6 TT, +209.5 FF (sign-off) |
+| hold | slack >= 0 | +3.7 ps at FF, +10.1 TT, +17.4 SS (1.0: +6.1 FF, +21.3 SS) | +3.3 ps at FF, +9.4 TT, +15.8 SS (sign-off) |
 | port budgets (det 400, hd 500, llr 650, axi 1000 ps) | met at sign-off | met | met (sign-off) |
-| registers on port paths against the mean clock arrival | within 5% of the period | 33.8 ps of 50 (core_clk), 3.4 ps of 100 (cfg_clk) (`make final-figures`) | 29.6 ps of 50 (core_clk), 12.1 ps of 100 (cfg_clk) (`make final-figures`) |
-| clock-pin slew at TT | <= 60 ps | 55.8 ps, clocks check passes (`make clock-report`) | 53.3 ps, clocks check passes (sign-off) |
-| core_clk register skew | well under 100 ps | 78.6 ps at SS, 62.5 ps at TT | 88.2 ps at SS, 68.8 ps at TT (`make clock-report`) |
-| cfg_clk against core_clk, mean register arrival | within 10 ps at SS and TT | +1.0 ps at SS (349.0 against 348.0), +4.1 ps at TT (255.8 against 251.7); 1.0: +28.9 and +20.6 | -0.2 ps at SS (358.6 against 358.8), +0.3 ps at TT (260.5 against 260.2) |
-| hold buffers | a few hundred, under 500 | 244 (243 HB4xp67 delay cells, 1 BUFx2): 230 on input ports, 9 functional, 5 scan shift (1.0: 4,994) | 313 (308 HB4xp67, 5 BUFx2): 239 on input ports, 68 scan shift, 6 functional |
+| registers on port paths against the mean clock arrival | within 5% of the period | 33.8 ps of 50 (core_clk), 3.4 ps of 100 (cfg_clk) (`make final-figures`) | 32.0 ps of 50 (core_clk), 11.9 ps of 100 (cfg_clk) (`make final-figures`) |
+| clock-pin slew at TT | <= 60 ps | 55.8 ps, clocks check passes (`make clock-report`) | 55.4 ps, clocks check passes (sign-off) |
+| core_clk register skew | well under 100 ps | 78.6 ps at SS, 62.5 ps at TT | 90.3 ps at SS, 72.6 ps at TT (`make clock-report`) |
+| cfg_clk against core_clk, mean register arrival | within 10 ps at SS and TT | +1.0 ps at SS (349.0 against 348.0), +4.1 ps at TT (255.8 against 251.7); 1.0: +28.9 and +20.6 | +0.6 ps at SS (358.8 against 358.2), +1.9 ps at TT (260.5 against 258.6) (`make clock-report`) |
+| hold buffers | a few hundred, under 500 | 244 (243 HB4xp67 delay cells, 1 BUFx2): 230 on input ports, 9 functional, 5 scan shift (1.0: 4,994) | 328 (322 HB4xp67, 5 BUFx2, 1 BUFx4): 250 on input ports, 74 scan shift, 4 functional (`make clock-report`) |
 | slew, capacitance, fanout | Liberty and SDC limits | met at every corner | met (sign-off electrical) |
 | static IR drop | <= 2% per rail | VDD 1.19%, VSS 1.22% | VDD 1.19%, VSS 1.22% |
 | DRC, LVS | no class beyond a stock block's; clean | both pass | both pass |
@@ -61,19 +57,17 @@ change documents and run records.
 | latency, input register to output register | constant, <= 8 cycles | 7 cycles, asserted on every beat | 7 cycles |
 | coverage | >= 90% lines and branches | 99.6% lines, 99.6% branches | 99.5% lines, 99.3% branches |
 | mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20) | 86.7% (26 of 30), 95% (19 of 20) |
-| synthesized cells | estimate 48,000; bar 96,000 logic cells | 91,298 with buffers | 97,064 with buffers, 89,990 logic cells (sign-off size check on the joined netlist) |
-| SLVT share | <= 35% of cells | 29.5% of 91,264 placed cells (1.0: 27.9% of 96,443) (`make final-figures`) | 26.0% of 100,390 standard cells after the flow (`make final-figures`) |
+| synthesized cells | estimate 48,000; bar 96,000 logic cells | 91,298 with buffers | 97,173 with buffers, 90,099 logic cells (sign-off size check on the joined netlist) |
+| SLVT share | <= 35% of cells | 29.5% of 91,264 placed cells (1.0: 27.9% of 96,443) (`make final-figures`) | 8.1% of 100,515 standard cells after the flow (`make final-figures`) |
 | outline, fixed at RTL freeze | die <= 34,538 um2 | die 227.61 x 151.74 um (34,537.5 um2); 56.1% after the flow (1.0: 57.1%) | same die; 59.6% after the flow |
 | scan shift through every chain (`make netsim-scan`) | 16 chains pass | 16 of 16 on the final netlist, with the tracer of 14c84ca | 16 of 16 on the final netlist (9,537 scan flops) |
 | no control output unknown after reset (`make netsim-xcheck`) | 11 outputs known | 11 of 11 on the final netlist | 11 of 11 on the final netlist |
-| idle and quarter-load standard-cell power, 20,000 cycles each | <= 15% and <= 40% of full load | idle 14.30%, quarter 32.12% of 31.71 mW (`make power-reports`); margins 0.70 and 7.88 points | idle 15.41% (MISS), quarter 32.83% of 32.87 mW (`scripts/power_ratios.py` on the three power runs of `make power-reports`) |
+| idle and quarter-load standard-cell power, 20,000 cycles each | <= 15% and <= 40% of full load | idle 14.30%, quarter 32.12% of 31.71 mW (`make power-reports`); margins 0.70 and 7.88 points | idle 13.98%, quarter 31.72% of 31.75 mW (`make power-reports`); margins 1.02 and 8.28 points |
 | floorplan and scan targets (`scripts/check_floorplan.tcl`) | pass | all items pass | all items pass (CI) |
 
-The main column's layout figures come from rel-24h (run "Record and
-update fixes"): its sign-off run and the project's scripts that followed
-it in the same `make signoff` (scan shift, four-state check, final
-figures, clock report, the workload and idle power runs); its quarter-load
-power run was made afterwards on the same final database.
+The main column's layout figures come from rel-30a (run "Idle power"):
+its sign-off run and the project's scripts that followed it in the same
+`make signoff`.
 
 Macro timing and power rest on typical-only macro views and are
 estimates.
@@ -93,16 +87,17 @@ frozen outline, which the floorplan check holds within 52 to 60%.
 
 ## Layout
 
-![main layout](doc/images/record_update_fixes.png)
+![main layout](doc/images/idle_power.png)
 
-The final layout of main's run (run "Record and update fixes", row
-rel-24h, ECO stage of commit 3f5cdcb), drawn by
-`scripts/layout_picture.py`: record buffers and counter banks (dark) along
-the north edge, lanes 0 to 3 (red, orange, yellow, green) across the
-south and middle, the descriptor unit (light blue) and input unit (blue)
-in the south-west, the statistics unit, record writer and update engine
-(teal) east of the macros, the tables (violet) south of them; spare cells
-are black marks. Release 1.1's final layout is `doc/images/final.png`.
+The final layout of main's run (run "Idle power", row rel-30a, commit
+1d551a3), drawn by `scripts/layout_picture.py`: record buffers and counter
+banks (dark) along the north edge, lanes 0 to 3 (red, orange, yellow,
+green) across the south and middle, the descriptor unit (light blue) and
+input unit (blue) in the south-west, the statistics unit, record writer
+and update engine (teal) east of the macros, the tables (violet) south of
+them; spare cells are black marks. Its placement is that of rel-24h (run
+"Record and update fixes", `doc/images/record_update_fixes.png`).
+Release 1.1's final layout is `doc/images/final.png`.
 
 ## Using it
 
@@ -136,38 +131,34 @@ Verilator, Icarus Verilog, KLayout, Python 3 with pytest.
 
 ## Open items
 
-Open items stand in `tb/pending`, the project's only list, which holds
-the idle power miss of main's layout. These misses and weaknesses stay
+Open items stand in `tb/pending`, the project's only list, which is empty:
+main's run has nothing open at sign-off. These misses and weaknesses stay
 listed:
 
-- Main's layout (run "Record and update fixes", row rel-24h):
-  SIGNOFF PASS at commit 3f5cdcb's ECO stage on the routed database of
-  d883bee's RTL, with hold at the fast corner of +0.006 ps (the scan path
-  `u_desc/p1_base[21]` to `u_desc/p1_base[53]/SI`, behind the ECO stage's
-  clock buffer) and setup at the slow corner of +7.9 ps (the update
-  engine's sum scan). No margin is left on that hold path. Its spare
-  report, a `--release` run, the views and a release tag were not made.
-- Miss: idle standard-cell power of main's layout is 15.41% of full load
-  (5.07 of 32.87 mW at TT; limit 15%; release 1.1 had 14.30%). Of the idle
-  power, clock buffers take 3.07 mW, the clock pins of the 1,102 registers
-  that no gate shuts 1.31 mW and leakage 0.49 mW (0.43 mW SLVT); the 139
-  BUFx12 buffers that drive only clock gates or delay buffers take
-  1.50 mW, 0.19 mW of it for the 27 spare gates (run "Idle power"). The
-  ECO stage's idle power steps (an SLVT-to-LVT swap of data cells with
-  slack, and smaller buffers over the clock gates) gave 14.17% idle and
-  31.85% quarter load of 31.83 mW on their layout (row rel-29c, power runs
-  on its final database), but their ECO routing of 129 nets did not come
-  out clean (55, 16, 7, 4, 2, 1 and 5 corner-spacing markers after rounds
-  1 and 3 to 8), and the new clock wires left setup at -8.7 ps (SS) and
-  hold at -3.1 ps (FF); sign-off of that database failed on routing (five
-  corner-spacing markers) and slack, with 26 checks passed. This is the
-  first attempt at the target.
-- The tree stage makes every clock buffer a BUFx12 (`CTS_BUF_LIST`),
-  including the buffers over the clock gates and the tree builder's delay
-  buffers; smaller ones there would need a new run of the flow from the
-  tree stage.
-- The leakage step's tier at 25 ps of slack goes back whole on rel-24h's
-  database (it left the worst setup 1.8 ps below its start).
+- Main's layout (run "Idle power", row rel-30a): SIGNOFF PASS at commit
+  1d551a3 with hold at the fast corner of +3.3 ps (`u_record/beat_layer[2]`
+  to `header_word[97]`) and setup at the slow corner of +6.9 ps (the update
+  engine's sum scan). Its synthesis, floorplan and placement are those of
+  rel-24h's build (d883bee's RTL, the same flow steps), copied, not run
+  again from a clean checkout; its tree stage, routing, ECO stage and
+  finish ran in that `make signoff`. A `--release` run, the views and a
+  release tag were not made.
+- The idle power ratio of 13.98% leaves 1.02 points. In rel-24h's idle
+  run the clock buffers over registers that no gate shuts took 1.14 mW and
+  those registers' clock pins 1.31 mW (1,102 SDFHx1); neither is changed
+  by the idle power steps, and the tree builder still makes every other
+  clock buffer a BUFx12 (`CTS_BUF_LIST`).
+- `DMAP_IDLE_POWER=eco` gives the ECO-stage form of the buffer step (run
+  "Idle power", row rel-29c, made at commit b39f6c7 with the routing
+  continued at 6e190de, then switched by `DMAP_ECO_IDLE_POWER=1`), whose
+  ECO routing of 129 nets left five corner-spacing markers after eight
+  rounds, with setup -8.7 ps (SS) and hold -3.1 ps (FF) after extraction.
+  It is not part of `make signoff` or CI. Since then a swapped buffer's
+  nets are estimated again in that form too (from global routes); that
+  form has not been run since.
+- The leakage step's tier at 25 ps of slack went back whole on rel-24h's
+  database (it left the worst setup 1.8 ps below its start); on rel-30a's
+  it kept 914 cells and sent 6,326 back.
 - The ECO routing's design-rule check reads the whole database (26 GB) and
   the router keeps up to 22 GB, so each runs in a process of its own; two
   such processes at once do not fit the machine's 47 GB.
@@ -276,7 +267,7 @@ Release 1.1 is commit 872ac8c for the layout; figures from
 | placed cells | 96,443 | 91,264 |
 | standard-cell area (um2) | 12,612 | 12,263 |
 | utilization | 57.1% | 56.1% |
-| SLVT share of placed cells | 27.9% | 26.0% of 100,390 standard cells after the flow (`make final-figures`) |
+| SLVT share of placed cells | 27.9% | 29.5% |
 | power at full load, of it standard cells (mW) | 74.62, 32.11 | 74.22, 31.71 |
 | idle, quarter load | 14.13%, 31.99% | 14.30%, 32.12% |
 | static drop VDD, VSS | 1.19%, 1.22% | 1.19%, 1.22% |
