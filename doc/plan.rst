@@ -1063,12 +1063,13 @@ clock gates       leaf splits and the cfg_clk delay chain and before any
                   them, so no clock net is rerouted by an ECO
 leakage           in the ECO stage, after its timing repairs: an SLVT data
                   cell whose outputs keep 100 ps of setup slack at both
-                  corners, then 50 ps, takes LVT in the same layout; a cell
-                  goes back if it lies on a path under the setup margin,
-                  loads a net of such a path or drives a side input of one
-                  of its cells, since the timer carries the worst input
-                  slew to a cell's output. A tier at 25 ps is tried and
-                  goes back whole if the worst slack falls
+                  corners, then 50 ps, then 25 ps, takes LVT in the same
+                  layout; a cell goes back if it lies on a path under the
+                  setup margin, loads a net of such a path or drives a side
+                  input of one of its cells, since the timer carries the
+                  worst input slew to a cell's output. A tier that leaves
+                  the worst setup slack more than 0.1 ps below both its
+                  start and the margin goes back whole
 ================= =========================================================
 
 Both steps lower full-load power as well. With ``DMAP_IDLE_POWER`` set to
