@@ -104,7 +104,7 @@ Release 1.1's final layout is `doc/images/final.png`.
 | command | what it does |
 |---|---|
 | `make ci` | test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, flow through global placement with its checks, `signoff run --early` on the placed database |
-| `make signoff` | the whole flow to GDS (smaller buffers over the clock gates at the tree stage; the ECO stage on the routed database: Vt swap first, then sizing and buffering with an incremental route, then the leakage swap), the complete sign-off run and the project's own scripts (scan shift, four-state check, final figures, clock report, power reports) |
+| `make signoff` | the whole flow to GDS (smaller buffers over the clock gates at the tree stage; the ECO stage on the routed database: Vt swap first, then the leakage swap, then sizing and buffering with an incremental route), the complete sign-off run and the project's own scripts (scan shift, four-state check, final figures, clock report, power reports) |
 | `make views` | hand-off views in `build/views`: GDS, LEF, Liberty for the slow, typical and fast corners, netlists, SPEF, SDC for each mode |
 | `make views-check`, `make views-check-demo` | the views read back by OpenSTA, a pin parser and KLayout; the demonstration on spoiled views |
 | `make power-reports` | the three 20,000-cycle power runs, a report for each and the ratio table in `build/views/power` |
