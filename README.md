@@ -31,8 +31,9 @@ the ECO stage (specification, "Idle power"); it began from the placement
 of the run "Record and update fixes" (d883bee's RTL, main's) on a copy of
 that build, so synthesis, floorplan and placement were not run again from
 a clean checkout. No `--release` run, views or release tag were made. CI
-(`.ci/run`, empty HOME) passed on a clean checkout of commit 1d551a3; the
-commits after it change documents and run records.
+(`.ci/run`, empty HOME) passed on clean checkouts of commit 1d551a3, the
+run's, and of 1597760, which adds its records; the commits after it change
+documents only.
 
 ## Targets and results
 
