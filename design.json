@@ -19,7 +19,8 @@
     "rtl/dmap_seed.sv",
     "rtl/dmap_stats.sv",
     "rtl/dmap_tables.sv",
-    "rtl/dmap_update.sv"
+    "rtl/dmap_update.sv",
+    "rtl/dmap_write_queue.sv"
   ],
   "inc": [],
   "clocks": [

@@ -57,6 +57,8 @@ module dmap_record
   localparam logic [1:0]  COUNTING = 2'd3;
   localparam logic [13:0] ENTRY_LIMIT = 14'd9557;
   localparam logic [5:0]  HEADER_LIMIT = 6'd48;
+  localparam int          HEADER_QUEUE_DEPTH = 2;
+  localparam int          SUM_QUEUE_DEPTH = 3;
 
   // entries in k REs of a modulation
   function automatic logic [5:0] entry_total(input logic [1:0] mod, input logic [2:0] res);
@@ -234,11 +236,6 @@ module dmap_record
   logic        slot_recorded;
   logic [1:0]  last_buffer;
   logic [119:0] header_word;
-
-  logic        header_pending;
-  logic [119:0] pending_word;
-  logic [7:0]  pending_address;
-  logic [1:0]  pending_buffer;
 
   // buffer choice
 
@@ -478,41 +475,37 @@ module dmap_record
     endcase
   end
 
-  // header word waiting for a free write cycle
+  // header words waiting for a free write cycle. a close can come two
+  // cycles after the one before it, while the entry words of both records
+  // still hold the write port, so two words may wait.
 
-  logic pending_load;
-  logic pending_grant;
-  logic pending_clk;
+  logic         pending_load;
+  logic         pending_grant;
+  logic         pending_valid;
+  logic [119:0] pending_word;
+  logic [7:0]   pending_address;
+  logic [1:0]   pending_buffer;
+  logic [3:0]   pending_held;
 
   assign pending_load = (header_write & (header_slot == 2'd2)) | (close_now & (header_slot != 2'd0));
 
-  dmap_clock_gate u_cg_pending (
-    .clk     (clk),
-    .en      (pending_load),
-    .rst     (rst),
-    .test_en (scan_en),
-    .gclk    (pending_clk)
+  dmap_write_queue #(
+    .DEPTH (HEADER_QUEUE_DEPTH)
+  ) u_header_queue (
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .push         (pending_load),
+    .push_word    (close_now ? header_word : {header, header_word[79:0]}),
+    .push_address (header_address),
+    .push_buffer  (write_buffer),
+    .pop          (pending_grant),
+    .head_valid   (pending_valid),
+    .head_word    (pending_word),
+    .head_address (pending_address),
+    .head_buffer  (pending_buffer),
+    .buffer_held  (pending_held)
   );
-
-  always_ff @(posedge pending_clk) begin
-    pending_address <= header_address;
-    pending_buffer <= write_buffer;
-    if (close_now) begin
-      pending_word <= header_word;
-    end else begin
-      pending_word <= {header, header_word[79:0]};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      header_pending <= 1'b0;
-    end else if (pending_load) begin
-      header_pending <= 1'b1;
-    end else if (pending_grant) begin
-      header_pending <= 1'b0;
-    end
-  end
 
   // stage 2 to 7 control
 
@@ -769,16 +762,12 @@ module dmap_record
   logic [1:0]   sum_slot;
   logic [7:0]   sum_address;
   logic         sum_ready;
-  logic         sum_waiting;
-  logic [1:0]   sum_wait_buffer;
-  logic         sum_room;
-  logic         sum_load;
+  logic         sum_grant;
   logic         sum_pending;
   logic [119:0] sum_pending_word;
   logic [7:0]   sum_pending_address;
   logic [1:0]   sum_pending_buffer;
-  logic         sum_pending_clk;
-  logic         sum_grant;
+  logic [3:0]   sum_held;
 
   always_comb begin
     beat_bin1 = (9'(re_bin1_q[0]) + 9'(re_bin1_q[1])) + (9'(re_bin1_q[2]) + 9'(re_bin1_q[3]));
@@ -792,13 +781,11 @@ module dmap_record
       default: sum_merged = {sum_value, sum_word[79:0]};
     endcase
     sum_ready = segment_end & ((sum_slot == 2'd2) | pipe_flush[7]);
-    sum_room = ~sum_pending | sum_grant;
-    sum_load = (sum_ready | sum_waiting) & sum_room;
   end
 
   dmap_clock_gate u_cg_segment (
     .clk     (clk),
-    .en      (pipe_rec[7] | pipe_flush[7] | sum_waiting),
+    .en      (pipe_rec[7] | pipe_flush[7]),
     .rst     (rst),
     .test_en (scan_en),
     .gclk    (segment_clk)
@@ -820,26 +807,9 @@ module dmap_record
       segment_bin2 <= segment_bin2 + 19'(beat_bin2);
     end
 
-    // a full word always finds the pending register free, since full words
-    // come at least three headers apart. the last word of a record can meet
-    // a full word that a close right behind it keeps from the ram, and then
-    // waits here. it leaves in the cycle after the close at the latest,
-    // which writes no entry word, and the next record ends its first segment
-    // three cycles after that at the earliest.
     if (rst) begin
       sum_slot <= 2'd0;
       sum_address <= 8'd239;
-      sum_waiting <= 1'b0;
-    end else if (sum_waiting) begin
-      if (sum_room) begin
-        sum_slot <= 2'd0;
-        sum_address <= 8'd239;
-        sum_waiting <= 1'b0;
-      end
-    end else if (sum_ready && !sum_room) begin
-      sum_waiting <= 1'b1;
-      sum_wait_buffer <= stage.buffer;
-      sum_word <= sum_merged[79:0];
     end else if (sum_ready) begin
       sum_slot <= 2'd0;
       sum_address <= pipe_flush[7] ? 8'd239 : sum_address - 8'd1;
@@ -849,34 +819,27 @@ module dmap_record
     end
   end
 
-  dmap_clock_gate u_cg_sum_pending (
-    .clk     (clk),
-    .en      (sum_load),
-    .rst     (rst),
-    .test_en (scan_en),
-    .gclk    (sum_pending_clk)
+  // sum words waiting for a free write cycle, behind the header words. a
+  // record's last full word and its closing word can wait together with the
+  // closing word of a one-beat record right behind it.
+
+  dmap_write_queue #(
+    .DEPTH (SUM_QUEUE_DEPTH)
+  ) u_sum_queue (
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .push         (sum_ready),
+    .push_word    (sum_merged),
+    .push_address (sum_address),
+    .push_buffer  (stage.buffer),
+    .pop          (sum_grant),
+    .head_valid   (sum_pending),
+    .head_word    (sum_pending_word),
+    .head_address (sum_pending_address),
+    .head_buffer  (sum_pending_buffer),
+    .buffer_held  (sum_held)
   );
-
-  always_ff @(posedge sum_pending_clk) begin
-    sum_pending_address <= sum_address;
-    if (sum_waiting) begin
-      sum_pending_word <= {40'd0, sum_word};
-      sum_pending_buffer <= sum_wait_buffer;
-    end else begin
-      sum_pending_word <= sum_merged;
-      sum_pending_buffer <= stage.buffer;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      sum_pending <= 1'b0;
-    end else if (sum_load) begin
-      sum_pending <= 1'b1;
-    end else if (sum_grant) begin
-      sum_pending <= 1'b0;
-    end
-  end
 
   // buffer write register
 
@@ -891,8 +854,8 @@ module dmap_record
 
   assign write_beat = pipe_rec[7] & pipe_complete[7];
   assign write_flush = pipe_flush_data[7];
-  assign pending_grant = header_pending & ~write_beat & ~write_flush;
-  assign sum_grant = sum_pending & ~header_pending & ~write_beat & ~write_flush;
+  assign pending_grant = pending_valid & ~write_beat & ~write_flush;
+  assign sum_grant = sum_pending & ~pending_valid & ~write_beat & ~write_flush;
   assign write_load = write_beat | write_flush | pending_grant | sum_grant;
 
   dmap_clock_gate u_cg_write (
@@ -936,8 +899,7 @@ module dmap_record
   // a closed record becomes CLOSED only once its last words are in the ram
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      close_done[b] = closing[b] && flushed[b] && !(out_valid && out_buffer == 2'(b)) && !(header_pending && pending_buffer == 2'(b))
-        && !(sum_pending && sum_pending_buffer == 2'(b)) && !(sum_waiting && sum_wait_buffer == 2'(b));
+      close_done[b] = closing[b] && flushed[b] && !(out_valid && out_buffer == 2'(b)) && !pending_held[b] && !sum_held[b];
     end
   end
 
