@@ -772,6 +772,7 @@ def records(scale_w):
     case.read_counters()
 
     recording_enabled_in_slot(case)
+    closes_back_to_back(case, rng, others)
     case.end()
     return case
 
@@ -822,6 +823,131 @@ def recording_enabled_in_slot(case):
     assert model.last_buffer == following
     assert model.buffers[following].state == CLOSED and model.buffers[following].tag == tag
     case.read(STATUS)
+    case.read(REC_SKIP, 0)
+
+
+def stale_record(case, rng, others, groups):
+    # the same layers on the same carriers in other modulations, so that a word of a later record
+    # that never reaches this buffer reads wrongly rather than as zero
+    for g, fields in enumerate(groups):
+        modulation = (fields["modulation"] + 3) % 4
+        case.channel_group(random_channel(rng, modulation), 2.0, layer=fields["layer"],
+                           carrier=fields["carrier"], modulation=modulation, prb=1,
+                           slot=int(g == 0), rec=1, first=0, last=11, end=int(g == len(groups) - 1))
+    settle(case, rng, others)
+    buf = case.model.buffers[case.model.last_buffer]
+    assert buf.state == CLOSED and len(buf.headers) == len(groups)
+    return buf
+
+
+def closing_pair(case, rng, others, stale, groups, behind, seed):
+    model = case.model
+    target = (model.last_buffer + 1) % 4
+    assert model.buffers[target] is stale
+    case.tail()
+    case.send()
+    case.sync(SYNC_DET | SYNC_LLR)
+
+    # B's descriptor right behind A's, so that B's first beat follows A's last after one descriptor
+    bits = []
+    for g, fields in enumerate(groups):
+        noise = (0.5, 0.12, 0.03, 0.008)[fields["modulation"]]
+        channel = Channel(gain=1.0, noise=noise, seed=seed + g)
+        bits += case.channel_group(channel, 0.6, slot=int(g == 0), rec=1, **fields)
+    channel = Channel(gain=1.0, noise=0.1, seed=seed + len(groups))
+    case.channel_group(channel, modulation=1, prb=1, slot=1, rec=1, first=0, end=1, **behind)
+    case.tail()
+    settle(case, rng, others)
+    record = model.buffers[target]
+    follower = model.buffers[model.last_buffer]
+    assert model.last_buffer == (target + 1) % 4 and record.state == follower.state == CLOSED
+    assert len(follower.entries) == 4 * (behind["last"] + 1)
+
+    # only the last header word waits for the ram at the close
+    count = len(record.headers)
+    assert count % 3
+    for h in range(count - count % 3, count):
+        assert stale.headers[h].layer == record.headers[h].layer
+        assert stale.headers[h].modulation != record.headers[h].modulation
+    case.read_status()
+
+    case.write(CONTROL, 0b111)
+    feedback_block(case, record.tag, bits)
+    case.quiesce(300)
+    for layer in sorted({h.layer for h in record.headers}):
+        read_layer_counts(case, record.parity, layer)
+    case.write(CONTROL, 0b011)
+    case.quiesce(300)
+    assert record.state == FREE
+    for ctx in sorted({16 * h.carrier + h.layer for h in record.headers}):
+        case.read(table(ctx))
+    return record
+
+
+def check_sum_words(model, record, stale):
+    # the last header's segment is one beat long and ends at the close, right behind the full sum
+    # word that the header's start completes
+    last = record.headers[-1]
+    assert len(record.headers) % 3 == 1 and len(record.headers) > 3
+    assert 0 < len(record.entries) - last.index <= 8 * (last.modulation + 1)
+
+    # every layer updates from bin 1, and the stale sum slot in place of any of the last four
+    # moves its layer's factor
+    own = sorted({h.layer for h in record.headers})
+    done = model.updates[-len(own):]
+    assert [update.layer for update in done] == own
+    for update in done:
+        assert update.disagree[1] >= 4 and update.agree[1] > update.disagree[1]
+        assert update.written and update.factor_next != update.factor_used
+    for h in range(len(record.sums) - 4, len(record.sums)):
+        assert stale.sums[h].layer == record.sums[h].layer and stale.sums[h].bin1
+        update = done[own.index(record.sums[h].layer)]
+        sums = [stale.sums[h] if k == h else slot for k, slot in enumerate(record.sums)]
+        moved = next_factor(update.factor_used, update.agree, update.disagree,
+                            layer_sums(sums, update.layer))
+        assert moved != update.factor_next
+
+
+def closes_back_to_back(case, rng, others):
+    single = dict(layer=5, carrier=0, first=0, last=95, end=1)
+    plan = []
+    for number, note, modulation, prbs, last in ((16, "QPSK", 0, (1, 3, 8), 1),
+                                                 (17, "16-QAM", 1, (2, 4, 7), 1),
+                                                 (18, "64-QAM", 2, (4, 1, 6), 1),
+                                                 (19, "256-QAM, LAST 0", 3, (2, 5, 6), 0),
+                                                 (20, "256-QAM, LAST 1", 3, (2, 5, 6), 1)):
+        for prb in prbs:
+            plan.append((number, note, [dict(single, modulation=modulation, prb=prb)], last))
+    plan.append((21, "two headers", [dict(single, layer=4, modulation=2, prb=4, end=0),
+                                     dict(single, layer=1, modulation=3, prb=2)], 1))
+    sixteen = dict(carrier=0, modulation=1, prb=8, first=0, last=95)
+    plan.append((22, "sum word at the close",
+                 [dict(sixteen, layer=6), dict(sixteen, layer=7), dict(sixteen, layer=8),
+                  dict(sixteen, layer=6, prb=1, first=8)], 1))
+
+    # record A takes the buffer of the record four before it, so each pair is followed by the
+    # stale record of the pair after next, and spare records keep the ring in step where none is due
+    spare = [dict(layer=13, carrier=1, modulation=0)]
+    stale = {0: stale_record(case, rng, others, plan[0][2])}
+    for _ in range(2):
+        stale_record(case, rng, others, spare)
+    stale[1] = stale_record(case, rng, others, plan[1][2])
+
+    labelled = set()
+    for k, (number, note, groups, last) in enumerate(plan):
+        if number not in labelled:
+            case.label(number, "one-PRB record closing behind, " + note)
+            labelled.add(number)
+        old = stale.pop(k)
+        record = closing_pair(case, rng, others, old, groups, dict(layer=9, carrier=1, last=last),
+                              230 + 8 * k)
+        if len(record.headers) % 3 == 1 and len(record.headers) > 1:
+            check_sum_words(case.model, record, old)
+        if k + 2 < len(plan):
+            stale[k + 2] = stale_record(case, rng, others, plan[k + 2][2])
+        elif k + 1 < len(plan):
+            stale_record(case, rng, others, spare)
+    case.read_counters()
     case.read(REC_SKIP, 0)
 
 
