@@ -20,12 +20,10 @@ module dmap_write_queue #(
 
   localparam int POINTER_W = $clog2(DEPTH);
 
-  logic [DEPTH-1:0]     entry_valid;
-  logic [119:0]         entry_word [DEPTH];
-  logic [7:0]           entry_address [DEPTH];
-  logic [1:0]           entry_buffer [DEPTH];
-  logic [POINTER_W-1:0] write_pointer;
-  logic [POINTER_W-1:0] read_pointer;
+  logic [DEPTH-1:0]        entry_valid;
+  logic [DEPTH-1:0][129:0] entry;
+  logic [POINTER_W-1:0]    write_pointer;
+  logic [POINTER_W-1:0]    read_pointer;
 
   // pointers
 
@@ -46,8 +44,9 @@ module dmap_write_queue #(
   // entries, each clocked only when it is loaded
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic load;
-    logic entry_clk;
+    logic         load;
+    logic         entry_clk;
+    logic [129:0] stored;
 
     assign load = push && write_pointer == POINTER_W'(e);
 
@@ -60,10 +59,10 @@ module dmap_write_queue #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_word[e] <= push_word;
-      entry_address[e] <= push_address;
-      entry_buffer[e] <= push_buffer;
+      stored <= {push_word, push_address, push_buffer};
     end
+
+    assign entry[e] = stored;
 
     // a push into the entry that leaves in the same cycle keeps it valid
     always_ff @(posedge clk) begin
@@ -80,15 +79,13 @@ module dmap_write_queue #(
   // head and buffers with words still to write
 
   assign head_valid = entry_valid[read_pointer];
-  assign head_word = entry_word[read_pointer];
-  assign head_address = entry_address[read_pointer];
-  assign head_buffer = entry_buffer[read_pointer];
+  assign {head_word, head_address, head_buffer} = entry[read_pointer];
 
   always_comb begin
     buffer_held = 4'd0;
     for (int e = 0; e < DEPTH; e++) begin
       if (entry_valid[e]) begin
-        buffer_held[entry_buffer[e]] = 1'b1;
+        buffer_held[entry[e][1:0]] = 1'b1;
       end
     end
   end
