@@ -205,8 +205,8 @@ Second review
 Faults found after layout
 -------------------------
 
-Two faults of the specification and the design were found after release
-1.1 had been laid out. Both were mended in the RTL at the cause.
+Three faults of the specification and the design were found after
+release 1.1 had been laid out. Each was mended in the RTL at the cause.
 
 .. list-table::
    :header-rows: 1
@@ -239,3 +239,22 @@ Two faults of the specification and the design were found after release
      - bench run ``test=updates`` (steps 8 to 11: calibrated LLRs from
        factor 2048 give 1088, 1022, 985, 1001, the old rule 917 at the
        second update); model study of the settling on an AWGN channel.
+   * - F3
+     - A record that closes two cycles after the one before it (a one-PRB
+       slot whose last recorded RE is in its first beat) replaced the
+       first record's last header word in the writer's one wait register
+       before it reached the buffer, so counting read stale headers
+       (64-QAM entries counted as 16-QAM, or a layer taken as mixed and
+       not updated). A closing sum word was lost the same way behind a
+       full one.
+     - serious
+     - Header words and sum words wait for the write port in queues of
+       two and three words, and a buffer becomes CLOSED only when none of
+       its words waits (Record, Format).
+     - bench run ``test=records`` (steps 16 to 23): records of every
+       modulation, of two headers and of seven headers, each with one or
+       two one-PRB records right behind it, fed back with counts read
+       under HOLD and the next factors read. On the RTL before the queues
+       step 18 fails (layer 5's next factor 553 for 483) and step 23 alone
+       fails on the second record's next factor (169 for 194); all pass
+       at 8e2171a and later.

@@ -54,6 +54,8 @@ unit               function
                    of each descriptor; table look-up
 ``dmap_lane``      one RE a cycle, stages 1 to 6 (four instances)
 ``dmap_record``    record buffers, their states and tags, record writer
+                   with its queues of header and sum words
+                   (``dmap_write_queue``)
 ``dmap_stats``     feedback intake, record read-back, counter
                    read-modify-write, counter banks
 ``dmap_update``    next factor and clip limit, bank clear
@@ -439,6 +441,16 @@ bits      field
 Sum slot h is in word 239 - (h div 3), bits 42 (h mod 3) to
 42 (h mod 3) + 41. Unwritten bits of a written word are zero; words that
 are never written are undefined.
+
+Entry, header and sum words share the buffer's one write port. Entry words
+are written as they fill, and the part-filled last one at the close. A
+header word is written when its third header is added and at the close,
+and a sum word when its third slot is added and at the close. These wait
+in queues for a cycle without an entry word, header words ahead of sum
+words. A record can close two cycles after the one before it (a one-PRB
+slot whose last recorded RE is in its first beat), so two header words and
+three sum words can wait at once, and the queues hold that many. A buffer
+becomes CLOSED only when none of its words is waiting.
 
 Short records
 ~~~~~~~~~~~~~

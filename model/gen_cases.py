@@ -773,6 +773,7 @@ def records(scale_w):
 
     recording_enabled_in_slot(case)
     closes_back_to_back(case, rng, others)
+    closes_of_three(case, rng, others)
     case.end()
     return case
 
@@ -870,7 +871,12 @@ def closing_pair(case, rng, others, stale, groups, behind, seed):
         assert stale.headers[h].layer == record.headers[h].layer
         assert stale.headers[h].modulation != record.headers[h].modulation
     case.read_status()
+    held_update(case, record, bits)
+    return record
 
+
+def held_update(case, record, bits):
+    # counts under HOLD, then the update and the next factors
     case.write(CONTROL, 0b111)
     feedback_block(case, record.tag, bits)
     case.quiesce(300)
@@ -881,7 +887,6 @@ def closing_pair(case, rng, others, stale, groups, behind, seed):
     assert record.state == FREE
     for ctx in sorted({16 * h.carrier + h.layer for h in record.headers}):
         case.read(table(ctx))
-    return record
 
 
 def check_sum_words(model, record, stale):
@@ -890,8 +895,11 @@ def check_sum_words(model, record, stale):
     last = record.headers[-1]
     assert len(record.headers) % 3 == 1 and len(record.headers) > 3
     assert 0 < len(record.entries) - last.index <= 8 * (last.modulation + 1)
+    check_stale_sums(model, record, stale, range(len(record.sums) - 4, len(record.sums)))
 
-    # every layer updates from bin 1, and the stale sum slot in place of any of the last four
+
+def check_stale_sums(model, record, stale, slots):
+    # every layer updates from bin 1, and the stale sum slot in place of any of the given ones
     # moves its layer's factor
     own = sorted({h.layer for h in record.headers})
     done = model.updates[-len(own):]
@@ -899,7 +907,7 @@ def check_sum_words(model, record, stale):
     for update in done:
         assert update.disagree[1] >= 4 and update.agree[1] > update.disagree[1]
         assert update.written and update.factor_next != update.factor_used
-    for h in range(len(record.sums) - 4, len(record.sums)):
+    for h in slots:
         assert stale.sums[h].layer == record.sums[h].layer and stale.sums[h].bin1
         update = done[own.index(record.sums[h].layer)]
         sums = [stale.sums[h] if k == h else slot for k, slot in enumerate(record.sums)]
@@ -947,6 +955,57 @@ def closes_back_to_back(case, rng, others):
             stale[k + 2] = stale_record(case, rng, others, plan[k + 2][2])
         elif k + 1 < len(plan):
             stale_record(case, rng, others, spare)
+    case.read_counters()
+    case.read(REC_SKIP, 0)
+
+
+def closes_of_three(case, rng, others):
+    model = case.model
+    case.label(23, "sum words of three closes")
+
+    # record A of seven headers, then one-PRB records B and C, each a slot of its own
+    full = dict(carrier=0, prb=8, first=0, last=95)
+    groups = [dict(full, layer=g, modulation=2 + g % 2) for g in range(6)]
+    groups.append(dict(layer=0, carrier=0, modulation=3, prb=1, first=8, last=11))
+    one = dict(carrier=1, modulation=3, prb=1, first=0, last=3)
+    behind = [dict(one, layer=8), dict(one, layer=9)]
+
+    # the next three buffers in turn first hold records of the same layers in other modulations,
+    # and a spare record takes the fourth
+    stale = [stale_record(case, rng, others, groups)]
+    stale += [stale_record(case, rng, others, [fields]) for fields in behind]
+    stale_record(case, rng, others, [dict(layer=13, carrier=1, modulation=0)])
+    target = (model.last_buffer + 1) % 4
+    assert model.buffers[target] is stale[0]
+    case.tail()
+    case.send()
+    case.sync(SYNC_DET | SYNC_LLR)
+
+    # A's last header opens on its last beat, and B and C close two and four cycles after A. The
+    # 64-QAM and 256-QAM entry words hold the write port while A's last full sum word, A's closing
+    # word and B's closing word wait for it.
+    blocks = [[]]
+    for g, fields in enumerate(groups):
+        noise = (0.5, 0.12, 0.03, 0.008)[fields["modulation"]]
+        channel = Channel(gain=1.0, noise=noise, seed=400 + g)
+        blocks[0] += case.channel_group(channel, 0.6, slot=int(g == 0), rec=1, **fields)
+    # B and C understate their noise, so that 32 entries hold at least four disagreements in bin 1
+    for fields, seed in zip(behind, (427, 412)):
+        channel = Channel(gain=1.0, noise=0.03, seed=seed)
+        blocks.append(case.channel_group(channel, 0.3, slot=1, rec=1, end=1, **fields))
+    case.tail()
+    settle(case, rng, others)
+    made = [model.buffers[(target + k) % 4] for k in range(3)]
+    assert model.last_buffer == (target + 2) % 4 and all(buf.state == CLOSED for buf in made)
+    assert all(len(buf.headers) == 1 and len(buf.entries) == 32 for buf in made[1:])
+    case.read_status()
+
+    # A and C share a pair of banks, so each update ends before the next record is fed back
+    held_update(case, made[0], blocks[0])
+    check_sum_words(model, made[0], stale[0])
+    for record, old, bits in zip(made[1:], stale[1:], blocks[1:]):
+        held_update(case, record, bits)
+        check_stale_sums(model, record, old, range(1))
     case.read_counters()
     case.read(REC_SKIP, 0)
 
