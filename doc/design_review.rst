@@ -251,10 +251,12 @@ release 1.1 had been laid out. Each was mended in the RTL at the cause.
      - Header words and sum words wait for the write port in queues of
        two and three words, and a buffer becomes CLOSED only when none of
        its words waits (Record, Format).
-     - bench run ``test=records`` (steps 16 to 23): records of every
+     - bench run ``test=records`` (steps 16 to 24): records of every
        modulation, of two headers and of seven headers, each with one or
        two one-PRB records right behind it, fed back with counts read
        under HOLD and the next factors read. On the RTL before the queues
        step 18 fails (layer 5's next factor 553 for 483) and step 23 alone
-       fails on the second record's next factor (169 for 194); all pass
-       at 8e2171a and later.
+       fails on the second record's next factor (169 for 194). Step 24
+       opens a record in the cycle after the buffer in its turn becomes
+       CLOSED, placed by simulation of this design's write schedule; all
+       pass at 8e2171a and later.

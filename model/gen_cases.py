@@ -774,6 +774,7 @@ def records(scale_w):
     recording_enabled_in_slot(case)
     closes_back_to_back(case, rng, others)
     closes_of_three(case, rng, others)
+    turn_at_close(case, rng, others)
     case.end()
     return case
 
@@ -1008,6 +1009,56 @@ def closes_of_three(case, rng, others):
         check_stale_sums(model, record, old, range(1))
     case.read_counters()
     case.read(REC_SKIP, 0)
+
+
+def turn_at_close(case, rng, others):
+    model = case.model
+    case.label(24, "record in turn as its buffer turns CLOSED")
+
+    # record X of seven 256-QAM headers in buffer 3, closed by the SLOT of one-PRB record A. A, B
+    # and C take buffers 0 to 2 in slots of their own, and D's turn is buffer 3 again.
+    x_groups = [dict(layer=g, prb=prb, first=0, last=12 * prb - 1)
+                for g, prb in enumerate((1, 4, 8, 2, 4, 2))]
+    x_groups.append(dict(layer=6, prb=1, first=8, last=11))
+    behind = [dict(layer=8, modulation=2, last=11), dict(layer=9, modulation=3, last=11),
+              dict(layer=10, modulation=3, last=1)]
+    spare = [dict(layer=13, carrier=1, modulation=0)]
+
+    # two idle cycles before D's descriptor make D open its record one cycle after X's buffer turns
+    # CLOSED, ten cycles after X's last beat left. The specification allows 16, so this placement
+    # follows this design's write schedule and was found in simulation. It fails a close that waits
+    # on another buffer's queued sum word, which turns D away from buffer 3. A round queues ten sum
+    # words, three of them X's, so A's closing sum word waits in another entry of the sum queue in
+    # each of the three rounds.
+    for _ in range(3):
+        # spare records up to buffer 2
+        while (model.last_buffer + 1) % 4 != 3:
+            stale_record(case, rng, others, spare)
+        case.tail()
+        case.send()
+        case.sync(SYNC_DET | SYNC_LLR)
+        skipped = model.status["REC_SKIP"]
+
+        # X, A, B, C and D
+        for g, fields in enumerate(x_groups):
+            case.channel_group(random_channel(rng, 3), 0.6, carrier=0, modulation=3, slot=int(g == 0),
+                               rec=1, **fields)
+        for fields in behind:
+            case.channel_group(random_channel(rng, fields["modulation"]), 0.6, carrier=1, prb=1,
+                               slot=1, rec=1, first=0, end=1, **fields)
+        case.channel_group(random_channel(rng, 1), 0.6, idle=2, layer=14, carrier=1, modulation=1,
+                           prb=1, slot=1, rec=1, first=0, last=11, end=1)
+        record = model.buffers[3]
+        case.tail()
+
+        # D replaces X, nothing skipped
+        assert record.state == CLOSED and len(record.headers) == 7
+        assert model.last_buffer == 3 and model.buffers[3].tag != record.tag
+        assert model.status["REC_SKIP"] == skipped
+        settle(case, rng, others)
+        assert all(buf.state == CLOSED for buf in model.buffers)
+        case.read(REC_SKIP)
+        case.read_status()
 
 
 # update engine
