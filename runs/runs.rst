@@ -478,3 +478,15 @@ standard-cell area that the flow reports.
      - 0
      - 13,457
      - Idle power
+   * - rel-34a
+     - bcfd730 (sign-off and scripts at ff29f2e, same RTL and flow)
+     - 12
+     - SIGNOFF PASS (27 checks): setup +12.2 ps SS, hold +2.4 ps FF; idle power 13.52%, quarter 31.32% of 31.74 mW; from a clean clone with an empty build
+     - 101,658 (after the flow)
+     - +12.2
+     - 0
+     - 0
+     - 0
+     - 0
+     - 13,664
+     - Record write queues

@@ -12,43 +12,45 @@ repair hooks.
 
 Status: release 1.1 (commit 872ac8c, tag `release-1.1`) is the last
 released layout, and release 1.0 stays buildable at tag `release-1.0`.
-Main mends two functional faults found after release 1.1: a record opened
+Main mends three functional faults found after release 1.1: a record opened
 at a later REC group of a slot whose first REC group passed with
-RECORD_EN clear, and an update rule that settled where a bin's LLRs
-average its nominal centre rather than at the calibrated factor
-(specification, "Record" and "Update engine"; design review F1 and F2).
-It also carries release 1.2's spare cells, with a clock gate for a few
-neighbouring clusters, and synthesizes a lane alone (specification,
-"Synthesis"). Main's layout signs off: `make signoff
-SIGNOFF_FLAGS=--record` at commit 1d551a3 (run "Idle power", row rel-30a
-in `runs/runs.rst`, `runs/signoff.csv` its record) gave SIGNOFF PASS (27
-checks; setup +6.9 ps at SS, hold +3.3 ps at FF), and the project's
-scripts that follow it in the same `make signoff` all pass: scan shift,
-four-state check, final figures, clock report, spare report and the power
-reports (idle 13.98%, quarter load 31.72% of 31.75 mW). That run sized the
-buffers over the clock gates at the tree stage and swapped leaky cells in
-the ECO stage (specification, "Idle power"); it began from the placement
-of the run "Record and update fixes" (d883bee's RTL, main's) on a copy of
-that build, so synthesis, floorplan and placement were not run again from
-a clean checkout. No `--release` run, views or release tag were made. CI
-(`.ci/run`, empty HOME) passed on clean checkouts of commit 1d551a3, the
-run's, and of 1597760, which adds its records; the commits after it change
-documents only.
+RECORD_EN clear, an update rule that settled where a bin's LLRs average
+its nominal centre rather than at the calibrated factor, and header and
+sum words that the record writer lost when a record closed two cycles
+after the one before it (specification, "Record" and "Update engine";
+design review F1 to F3). It also carries release 1.2's spare cells, with a
+clock gate for a few neighbouring clusters, sizes the buffers over the
+clock gates at the tree stage and swaps leaky cells in the ECO stage
+(specification, "Idle power"), and synthesizes a lane alone
+(specification, "Synthesis"). Main's layout signs off: `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone of commit bcfd730 with an empty
+build folder (run "Record write queues", row rel-34a in `runs/runs.rst`,
+`runs/signoff.csv` its record) ran every stage from synthesis to GDS and
+gave SIGNOFF PASS (27 checks; setup +12.2 ps at SS, hold +2.4 ps at FF),
+and the project's scripts that follow it in the same `make signoff` all
+pass: scan shift, four-state check, final figures, clock report, spare
+report and the power reports (idle 13.52%, quarter load 31.32%
+of 31.74 mW). Its sign-off and scripts ran after the clone had been
+brought to commit ff29f2e, which adds steps 23 and 24 of the records case
+and documents and changes nothing that the flow reads. No `--release`
+run, views or release tag were made. CI (`.ci/run`, empty HOME) passed
+on a clean checkout of ff29f2e; the commits after it change documents and
+records only.
 
 ## Targets and results
 
-| target | limit | release 1.1 (release-12j) | main (rel-30a, commit 1d551a3) |
+| target | limit | release 1.1 (release-12j) | main (rel-34a, commit bcfd730) |
 |---|---|---|---|
-| core_clk 1.0 GHz, cfg_clk 500 MHz, setup | slack >= 0 in func and shift, SS, TT and FF | +2.5 ps at SS (1.0: +16.6); +156.4 TT, +201.6 FF | +6.9 ps at SS; +147.6 TT, +209.5 FF (sign-off) |
-| hold | slack >= 0 | +3.7 ps at FF, +10.1 TT, +17.4 SS (1.0: +6.1 FF, +21.3 SS) | +3.3 ps at FF, +9.4 TT, +15.8 SS (sign-off) |
+| core_clk 1.0 GHz, cfg_clk 500 MHz, setup | slack >= 0 in func and shift, SS, TT and FF | +2.5 ps at SS (1.0: +16.6); +156.4 TT, +201.6 FF | +12.2 ps at SS; +161.0 TT, +207.4 FF (sign-off) |
+| hold | slack >= 0 | +3.7 ps at FF, +10.1 TT, +17.4 SS (1.0: +6.1 FF, +21.3 SS) | +2.4 ps at FF, +9.4 TT, +8.7 SS (sign-off) |
 | port budgets (det 400, hd 500, llr 650, axi 1000 ps) | met at sign-off | met | met (sign-off) |
-| registers on port paths against the mean clock arrival | within 5% of the period | 33.8 ps of 50 (core_clk), 3.4 ps of 100 (cfg_clk) (`make final-figures`) | 32.0 ps of 50 (core_clk), 11.9 ps of 100 (cfg_clk) (`make final-figures`) |
-| clock-pin slew at TT | <= 60 ps | 55.8 ps, clocks check passes (`make clock-report`) | 55.4 ps, clocks check passes (sign-off) |
-| core_clk register skew | well under 100 ps | 78.6 ps at SS, 62.5 ps at TT | 90.3 ps at SS, 72.6 ps at TT (`make clock-report`) |
-| cfg_clk against core_clk, mean register arrival | within 10 ps at SS and TT | +1.0 ps at SS (349.0 against 348.0), +4.1 ps at TT (255.8 against 251.7); 1.0: +28.9 and +20.6 | +0.6 ps at SS (358.8 against 358.2), +1.9 ps at TT (260.5 against 258.6) (`make clock-report`) |
-| hold buffers | a few hundred, under 500 | 244 (243 HB4xp67 delay cells, 1 BUFx2): 230 on input ports, 9 functional, 5 scan shift (1.0: 4,994) | 328 (322 HB4xp67, 5 BUFx2, 1 BUFx4): 250 on input ports, 74 scan shift, 4 functional (`make clock-report`) |
+| registers on port paths against the mean clock arrival | within 5% of the period | 33.8 ps of 50 (core_clk), 3.4 ps of 100 (cfg_clk) (`make final-figures`) | 49.2 ps of 50 (core_clk), 15.9 ps of 100 (cfg_clk) (`make final-figures`) |
+| clock-pin slew at TT | <= 60 ps | 55.8 ps, clocks check passes (`make clock-report`) | 49.1 ps, clocks check passes (sign-off) |
+| core_clk register skew | well under 100 ps | 78.6 ps at SS, 62.5 ps at TT | 72.9 ps at SS, 56.5 ps at TT (`make clock-report`) |
+| cfg_clk against core_clk, mean register arrival | within 10 ps at SS and TT | +1.0 ps at SS (349.0 against 348.0), +4.1 ps at TT (255.8 against 251.7); 1.0: +28.9 and +20.6 | -1.0 ps at SS (338.1 against 339.1), +3.1 ps at TT (247.4 against 244.3) (`make clock-report`) |
+| hold buffers | a few hundred, under 500 | 244 (243 HB4xp67 delay cells, 1 BUFx2): 230 on input ports, 9 functional, 5 scan shift (1.0: 4,994) | 302 (297 HB4xp67, 5 BUFx2): 268 on input ports, 27 scan shift, 7 functional (`make clock-report`) |
 | slew, capacitance, fanout | Liberty and SDC limits | met at every corner | met (sign-off electrical) |
-| static IR drop | <= 2% per rail | VDD 1.19%, VSS 1.22% | VDD 1.19%, VSS 1.22% |
+| static IR drop | <= 2% per rail | VDD 1.19%, VSS 1.22% | VDD 1.20%, VSS 1.22% |
 | DRC, LVS | no class beyond a stock block's; clean | both pass | both pass |
 | routing, antennas | clean | passes; global route 0 overflow, detailed route 0 violations | routing passes; global route 0 overflow, detailed route 0 violations |
 | equivalence, RTL comparison, crossings | proved | equiv, rtl and crossings pass | equiv, rtl and crossings pass |
@@ -56,19 +58,19 @@ documents only.
 | sustained rate (bench) | >= 3800 M RE-layers/s | 3836 | 3836 |
 | back-to-back one-PRB groups | no stall cycle | 0 stall cycles (bench `test=short_groups`) | 0 stall cycles |
 | latency, input register to output register | constant, <= 8 cycles | 7 cycles, asserted on every beat | 7 cycles |
-| coverage | >= 90% lines and branches | 99.6% lines, 99.6% branches | 99.5% lines, 99.3% branches |
+| coverage | >= 90% lines and branches | 99.6% lines, 99.6% branches | 99.5% lines, 99.5% branches |
 | mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20) | 86.7% (26 of 30), 95% (19 of 20) |
-| synthesized cells | estimate 48,000; bar 96,000 logic cells | 91,298 with buffers | 97,173 with buffers, 90,099 logic cells (sign-off size check on the joined netlist) |
-| SLVT share | <= 35% of cells | 29.5% of 91,264 placed cells (1.0: 27.9% of 96,443) (`make final-figures`) | 8.1% of 100,515 standard cells after the flow (`make final-figures`) |
-| outline, fixed at RTL freeze | die <= 34,538 um2 | die 227.61 x 151.74 um (34,537.5 um2); 56.1% after the flow (1.0: 57.1%) | same die; 59.6% after the flow |
-| scan shift through every chain (`make netsim-scan`) | 16 chains pass | 16 of 16 on the final netlist, with the tracer of 14c84ca | 16 of 16 on the final netlist (9,537 scan flops) |
+| synthesized cells | estimate 48,000; bar 96,000 logic cells | 91,298 with buffers | 98,636 with buffers, 91,432 logic cells (sign-off size check on the joined netlist) |
+| SLVT share | <= 35% of cells | 29.5% of 91,264 placed cells (1.0: 27.9% of 96,443) (`make final-figures`) | 8.8% of 101,658 standard cells after the flow (`make final-figures`) |
+| outline, fixed at RTL freeze | die <= 34,538 um2 | die 227.61 x 151.74 um (34,537.5 um2); 56.1% after the flow (1.0: 57.1%) | same die; 60.2% after the flow |
+| scan shift through every chain (`make netsim-scan`) | 16 chains pass | 16 of 16 on the final netlist, with the tracer of 14c84ca | 16 of 16 on the final netlist (9,934 scan flops) |
 | no control output unknown after reset (`make netsim-xcheck`) | 11 outputs known | 11 of 11 on the final netlist | 11 of 11 on the final netlist |
-| idle and quarter-load standard-cell power, 20,000 cycles each | <= 15% and <= 40% of full load | idle 14.30%, quarter 32.12% of 31.71 mW (`make power-reports`); margins 0.70 and 7.88 points | idle 13.98%, quarter 31.72% of 31.75 mW (`make power-reports`); margins 1.02 and 8.28 points |
+| idle and quarter-load standard-cell power, 20,000 cycles each | <= 15% and <= 40% of full load | idle 14.30%, quarter 32.12% of 31.71 mW (`make power-reports`); margins 0.70 and 7.88 points | idle 13.52%, quarter 31.32% of 31.74 mW (`make power-reports`); margins 1.48 and 8.68 points |
 | floorplan and scan targets (`scripts/check_floorplan.tcl`) | pass | all items pass | all items pass (CI) |
 
-The main column's layout figures come from rel-30a (run "Idle power"):
-its sign-off run and the project's scripts that followed it in the same
-`make signoff`.
+The main column's layout figures come from rel-34a (run "Record write
+queues"): its sign-off run and the project's scripts that followed it in
+the same `make signoff`; coverage and mutants from the same sign-off run.
 
 Macro timing and power rest on typical-only macro views and are
 estimates.
@@ -83,21 +85,22 @@ changes after the freeze (run "RTL changes after the freeze") bring the
 area with scan to 11,955.7 um2, so `make flow-outline-check` now shows a
 different outline; the frozen one stays. The record and update fixes
 (run "Record and update fixes") bring the synthesized standard cells to
-11,845.4 um2 before scan, and the utilization at floorplan to 57.2% on the
+11,845.4 um2 before scan, and the record write queues (run "Record write
+queues") to 12,142.6 um2, with a utilization at floorplan of 58.5% on the
 frozen outline, which the floorplan check holds within 52 to 60%.
 
 ## Layout
 
-![main layout](doc/images/idle_power.png)
+![main layout](doc/images/record_write_queues.png)
 
-The final layout of main's run (run "Idle power", row rel-30a, commit
-1d551a3), drawn by `scripts/layout_picture.py`: record buffers and counter
-banks (dark) along the north edge, lanes 0 to 3 (red, orange, yellow,
-green) across the south and middle, the descriptor unit (light blue) and
-input unit (blue) in the south-west, the statistics unit, record writer
-and update engine (teal) east of the macros, the tables (violet) south of
-them; spare cells are black marks. Its placement is that of rel-24h (run
-"Record and update fixes", `doc/images/record_update_fixes.png`).
+The final layout of main's run (run "Record write queues", row rel-34a,
+commit bcfd730), drawn by `scripts/layout_picture.py`: record buffers and
+counter banks (dark) along the north edge, lanes 0 to 3 (red, orange,
+yellow, green) across the south and middle, the descriptor unit (light
+blue) and input unit (blue) in the west and south-west, the statistics
+unit, record writer and update engine (teal) east of the macros, the
+tables (violet) south of them; spare cells are black marks. The layout of
+the run "Idle power" (rel-30a) is `doc/images/idle_power.png`.
 Release 1.1's final layout is `doc/images/final.png`.
 
 ## Using it
@@ -136,15 +139,20 @@ Open items stand in `tb/pending`, the project's only list, which is empty:
 main's run has nothing open at sign-off. These misses and weaknesses stay
 listed:
 
-- Main's layout (run "Idle power", row rel-30a): SIGNOFF PASS at commit
-  1d551a3 with hold at the fast corner of +3.3 ps (`u_record/beat_layer[2]`
-  to `header_word[97]`) and setup at the slow corner of +6.9 ps (the update
-  engine's sum scan). Its synthesis, floorplan and placement are those of
-  rel-24h's build (d883bee's RTL, the same flow steps), copied, not run
-  again from a clean checkout; its tree stage, routing, ECO stage and
-  finish ran in that `make signoff`. A `--release` run, the views and a
-  release tag were not made.
-- The idle power ratio of 13.98% leaves 1.02 points. In rel-24h's idle
+- Main's layout (run "Record write queues", row rel-34a): SIGNOFF PASS
+  with hold at the fast corner of +2.4 ps (`det_data[88]` to
+  `u_input/s0_desc[88]`), setup at the slow corner of +12.2 ps (lane 0's
+  stage 4 to 5), and the core_clk port registers 49.2 ps from the mean
+  clock arrival against a limit of 50 ps (`u_input/s0_rec_mask[0]`). A
+  `--release` run, the views and a release tag were not made.
+- The depths of the record writer's queues (two header words, three sum
+  words) rest on the write schedule as worked through and on simulation
+  of random and targeted streams, which never filled them further; no
+  proof of them was run. Step 24 of the records case rests on this
+  design's write schedule (a record opens in the cycle after the buffer in
+  its turn becomes CLOSED, where the specification allows 16 cycles) and
+  must be placed again if that schedule changes.
+- The idle power ratio of 13.52% leaves 1.48 points. In rel-24h's idle
   run the clock buffers over registers that no gate shuts took 1.14 mW and
   those registers' clock pins 1.31 mW (1,102 SDFHx1); neither is changed
   by the idle power steps, and the tree builder still makes every other
@@ -159,15 +167,17 @@ listed:
   form has not been run since.
 - The leakage step's tier at 25 ps of slack went back whole on rel-24h's
   database (it left the worst setup 1.8 ps below its start); on rel-30a's
-  it kept 914 cells and sent 6,326 back.
+  it kept 914 cells and sent 6,326 back; on rel-34a's it went back whole
+  (setup 9.24 ps against 12.19).
 - The ECO routing's design-rule check reads the whole database (26 GB) and
   the router keeps up to 22 GB, so each runs in a process of its own; two
   such processes at once do not fit the machine's 47 GB.
 - The tree stage's split of a leaf clock net (flow/post_cts.tcl) moves the
   far half of its registers behind a new buffer and leaves the near half on
-  the old one, even where the whole group lies far from it: on main's run
-  ten registers of the descriptor unit stayed 60 um from their leaf
-  buffers (clock-pin slew 81.7 ps at TT). The ECO stage now puts such pins
+  the old one, even where the whole group lies far from it: on the run
+  "Record and update fixes" ten registers of the descriptor unit stayed
+  60 um from their leaf buffers (clock-pin slew 81.7 ps at TT; rel-34a
+  had no clock pin over 60 ps at the ECO stage). The ECO stage now puts such pins
   behind a buffer of their own, which delays them (52 ps at FF on one
   net), and mends the hold that this costs by Vt flavour; the split in the
   tree stage itself is not changed.
@@ -189,9 +199,9 @@ listed:
   `eco/trial_1_2_hold.eco` at commit f4a598f on the final database of
   commit 9ea7446's run with the spare gates' nets renamed as e47698f names
   them. Neither is part of `make signoff` or CI.
-- The sign-off bench takes twelve runs at most, so the tests of the two
-  faults are steps of `records` (13 to 15) and `updates` (8 to 12), not
-  cases of their own.
+- The sign-off bench takes twelve runs at most, so the tests of the three
+  faults are steps of `records` (13 to 15 and 16 to 24) and `updates` (8
+  to 12), not cases of their own.
 - The update settles 6 to 8% below the calibrated factor at 2 and 4 dB in
   the model's settling study, since a bin's pooled log ratio falls short
   of its mean magnitude when the magnitudes spread; single runs scatter by
