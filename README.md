@@ -34,8 +34,8 @@ of 31.74 mW). Its sign-off and scripts ran after the clone had been
 brought to commit ff29f2e, which adds steps 23 and 24 of the records case
 and documents and changes nothing that the flow reads. No `--release`
 run, views or release tag were made. CI (`.ci/run`, empty HOME) passed
-on a clean checkout of ff29f2e; the commits after it change documents and
-records only.
+on clean checkouts of ff29f2e and of 7645b3a, which adds the run's
+records; the commits after it change the README only.
 
 ## Targets and results
 
