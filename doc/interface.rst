@@ -195,5 +195,8 @@ After ``core_rst_n`` rises, with the minimum pulse of 8 core_clk cycles,
 ``det_ready`` stays low while the link is stopped, and ``hd_ready`` stays low
 for the 64-cycle sweep. ``llr_valid`` is low from the first cycle in which the
 core domain is in reset; LLR beats of data accepted before the reset are lost.
+Feedback beats accepted before the reset and not yet counted, including one
+that waits while an earlier beat is counted, are lost too: they count in
+neither ``FB_UNMATCHED`` nor ``FB_OVERRUN`` after the reset.
 After ``cfg_rst_n`` rises, AXI4-Lite accesses are taken from the second
 cfg_clk cycle after the domain leaves reset.

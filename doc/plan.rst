@@ -628,7 +628,8 @@ A reset of the core domain alone:
 
 - empties the pipeline and both descriptor slots, stops the link with a
   credit count of zero, frees all record buffers, restarts record numbering
-  and slot parity, resets the tables to their reset values, and sweeps the
+  and slot parity, resets the tables to their reset values, drops the
+  feedback beats that it has accepted and not yet counted, and sweeps the
   counter banks;
 - makes every AXI4-Lite access to a core-domain register end with SLVERR
   while the core domain is in reset, including one that was in flight when

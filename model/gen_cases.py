@@ -1746,8 +1746,77 @@ def reset_cfg(scale_w):
     return case
 
 
+def reset_feedback(scale_w):
+    # core resets while a feedback beat has been accepted and waits behind the beat being
+    # counted. Counting reads one entry a cycle, so with a record of 32 entries a beat or more
+    # the last beat waits at least 30 cycles after its transfer, and the reset reaches the
+    # logic within 5 cycles of it. The waiting beat is lost with the reset and counts nowhere.
+    case = new_case("reset_feedback", scale_w)
+    model = case.model
+    rng = random.Random(22)
+    others = range(11, 16)
+    channel = Channel(gain=1.0, noise=0.05, seed=221)
+    case.start(credit=32, size=32, drain=2)
+
+    # the final beat of a record waits behind the beat before it
+    case.label(1, "core reset with the final feedback beat waiting")
+    bits = case.channel_group(channel, layer=4, modulation=1, slot=1, rec=1, first=0, last=47,
+                              end=1)
+    settle(case, rng, others)
+    buf = model.buffers[0]
+    assert buf.state == CLOSED and len(buf.entries) == 192
+    case.feedback(buf.tag, bits=bits)
+    case.sync(SYNC_FB)
+    case.reset(1, phase=0, before=0, offset=64, length=8, note="final beat transferred")
+    case.wait(100)
+    case.read(FB_UNMATCHED, note="the waiting beat counts nowhere")
+    case.read_status()
+    case.read_counters()
+    case.recover(32)
+
+    # the first beat of the next record waits behind the final beat of the one before
+    case.label(2, "core reset with the next record's first beat waiting")
+    first_bits = case.channel_group(channel, layer=5, modulation=0, slot=1, rec=1, first=0,
+                                    last=95, end=1)
+    second_bits = case.channel_group(channel, layer=6, modulation=2, slot=1, rec=1, first=0,
+                                     last=47, end=1)
+    settle(case, rng, others)
+    first, second = model.buffers[0], model.buffers[1]
+    assert first.state == second.state == CLOSED
+    assert len(first.entries) == 192 and len(second.entries) == 288
+    case.feedback(first.tag, bits=first_bits)
+    case.feedback(second.tag, words=feedback_words(second_bits)[:1])
+    case.sync(SYNC_FB)
+    case.reset(1, phase=1, before=0, offset=192, length=8, note="next record's beat transferred")
+    case.wait(100)
+    case.read(FB_UNMATCHED, note="the waiting beat counts nowhere")
+    case.read_status()
+    case.read_counters()
+    case.recover(32)
+
+    # feedback after the resets is counted: a record and its whole feedback, counts read under HOLD
+    case.label(3, "feedback after the resets")
+    bits = case.channel_group(channel, layer=7, modulation=1, slot=1, rec=1, first=0, last=47,
+                              end=1)
+    settle(case, rng, others)
+    buf = model.buffers[0]
+    assert buf.state == CLOSED
+    case.write(CONTROL, 0b111)
+    case.feedback(buf.tag, bits=bits)
+    case.quiesce(300)
+    read_held_status(case, "counted, update held")
+    read_layer_counts(case, buf.parity, 7)
+    case.read_counters()
+    case.write(CONTROL, 0b011)
+    case.quiesce()
+    case.read_status("updated")
+    case.read(table(7))
+    case.end()
+    return case
+
+
 CASES = (workload, idle, quarter, modulation, short_groups, credits, records, updates,
-         tables, registers, reset_core, reset_cfg)
+         tables, registers, reset_core, reset_cfg, reset_feedback)
 
 
 def main():

@@ -54,6 +54,14 @@ reason = "asynchronous reset pins, each through its two-flop synchronizer"
 [power]
 workload = "$workload"
 
+# the bench of design.json holds twelve runs, its most; the case of core
+# resets with a feedback beat waiting runs here, from the same testbench,
+# and counts in coverage and mutants but not at a release
+[[extra_bench]]
+top = "dmap_tb"
+files = ["tb/dmap_tb.sv"]
+plusargs = ["+test=reset_feedback"]
+
 # scan ports, both modes: the tester drives and samples them on core_clk
 # (scan_in[15] and scan_out[15] on cfg_clk) with the detector's budget
 [[timing.port]]

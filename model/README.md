@@ -12,7 +12,7 @@ Python 3 standard library.
 | `channel.py`      | Gray-mapped symbols (TS 38.211, section 5.1) through a gain and Gaussian noise, quantized to the 16-bit input format, with descriptors that state the noise or a scaled copy of it |
 | `cases.py`        | writer of the testbench case files, driven in step with the model |
 | `vectors.py`      | descriptors, factors and inputs for the arithmetic sweep: inputs near the thresholds and the clip limit, exact rounding ties, and the rounding edges of N0, T, R and S_M |
-| `gen_cases.py`    | the twelve testbench cases under `tests/cases` |
+| `gen_cases.py`    | the thirteen testbench cases under `tests/cases` |
 | `replay.py`       | runs a case's files back through a fresh model             |
 | `study_delay.py`  | the factor over ten slots with late feedback, printed to `study_delay.out` |
 | `study_settling.py` | the factor after each of three updates from three starting factors and at five SNRs, printed to `study_settling.out` |
@@ -28,6 +28,21 @@ Python 3 standard library.
 | `python3 model/replay.py tests/cases`     | replays every case                  |
 | `python3 model/study_delay.py`            | the delay study                     |
 | `python3 model/study_settling.py`         | the settling study                  |
+
+The test case format (section "Cases") lists twelve of the cases, the
+twelve runs of the sign-off bench, which holds no more. The thirteenth,
+`reset_feedback`, runs from the same testbench as an extra bench of the
+sign-off configuration (`[[extra_bench]]` in `signoff/dmap_common.toml`),
+which the coverage and mutant checks run and the bench check does not. It
+holds core resets while a feedback beat has been accepted and waits: in
+step 1 the final beat of a record waits behind the beat before it, in step
+2 the first beat of the next record waits behind the final beat of the one
+before (the other clock phase); after each reset every status counter and
+`STATUS` are read. Step 3 sends a record and its whole feedback after the
+resets, reads its counts under HOLD and its table entry after the update.
+Counting reads one entry a cycle, so a beat of 32 entries keeps the beat
+behind it waiting for about 30 cycles after its transfer; the reset reaches
+the logic within 5 cycles.
 
 The cases hold expected LLRs for one SCALE_W, which is also the value that
 the `VERSION` reads expect. They must be written again whenever SCALE_W
