@@ -35,7 +35,24 @@ brought to commit ff29f2e, which adds steps 23 and 24 of the records case
 and documents and changes nothing that the flow reads. No `--release`
 run, views or release tag were made. CI (`.ci/run`, empty HOME) passed
 on clean checkouts of ff29f2e and of 7645b3a, which adds the run's
-records; the commits after it change the README only.
+records.
+
+After that run main adds a test case and changes no RTL and nothing that
+the flow reads, so rel-34a's layout figures stand for main. The case
+`reset_feedback` (core resets while an accepted feedback beat waits behind
+the beat being counted; DMAP reference model, "Use") runs as an extra
+bench of the sign-off configuration, since the bench of `design.json`
+holds twelve runs, its most; the coverage and mutant checks run it, in CI
+too. On the RTL with the feedback capture register's reset removed
+(`tests/faults/capture_valid_reset.patch`, applied with `patch -p1` in a
+copy) `FB_UNMATCHED` reads 1 for 0 after each of its two resets, so
+`signoff run signoff/dmap.toml --only coverage` stops with that run
+failing, and the case's binary failed from all of 20 random starts
+(`+verilator+rand+reset+2`, seeds 1 to 20), where the unchanged RTL passed
+from all 20. With the case, `signoff run --only
+lock,design,bench,coverage,mutants` passes with coverage 99.5% of lines
+and branches and mutants 86.7% (26 of 30) and 95% (19 of 20), as at
+rel-34a.
 
 ## Targets and results
 
@@ -201,7 +218,14 @@ listed:
   them. Neither is part of `make signoff` or CI.
 - The sign-off bench takes twelve runs at most, so the tests of the three
   faults are steps of `records` (13 to 15 and 16 to 24) and `updates` (8
-  to 12), not cases of their own.
+  to 12), not cases of their own, and the case `reset_feedback` runs as an
+  extra bench: the bench and gatesim checks do not run it (so it has not
+  run on a netlist), a `--release` run does not count it for coverage or
+  mutants, and the test case format (section "Cases") does not list it.
+- The two resets of `reset_feedback` find the waiting beat in the capture
+  register because counting takes one cycle an entry (about 30 cycles of
+  margin); no assertion in the case checks that the beat is still waiting
+  when the reset arrives.
 - The update settles 6 to 8% below the calibrated factor at 2 and 4 dB in
   the model's settling study, since a bin's pooled log ratio falls short
   of its mean magnitude when the magnitudes spread; single runs scatter by
