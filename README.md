@@ -52,7 +52,8 @@ failing, and the case's binary failed from all of 20 random starts
 from all 20. With the case, `signoff run --only
 lock,design,bench,coverage,mutants` passes with coverage 99.5% of lines
 and branches and mutants 86.7% (26 of 30) and 95% (19 of 20), as at
-rel-34a.
+rel-34a. CI (`.ci/run`, empty HOME) passed on a clean checkout of
+df669d1; the commit after it changes the README only.
 
 ## Targets and results
 
