@@ -57,8 +57,8 @@ module dmap_record
   localparam logic [1:0]  COUNTING = 2'd3;
   localparam logic [13:0] ENTRY_LIMIT = 14'd9557;
   localparam logic [5:0]  HEADER_LIMIT = 6'd48;
-  localparam int          HEADER_QUEUE_DEPTH = 2;
-  localparam int          SUM_QUEUE_DEPTH = 3;
+  localparam int          HEADER_QUEUE_DEPTH = 4;
+  localparam int          SUM_QUEUE_DEPTH = 8;
 
   // entries in k REs of a modulation
   function automatic logic [5:0] entry_total(input logic [1:0] mod, input logic [2:0] res);
@@ -475,9 +475,8 @@ module dmap_record
     endcase
   end
 
-  // header words waiting for a free write cycle. a close can come two
-  // cycles after the one before it, while the entry words of both records
-  // still hold the write port, so two words may wait.
+  // header words waiting for a free write cycle. the queue holds the most
+  // that can wait at once (specification, "Record", "Format").
 
   logic         pending_load;
   logic         pending_grant;
@@ -819,9 +818,9 @@ module dmap_record
     end
   end
 
-  // sum words waiting for a free write cycle, behind the header words. a
-  // record's last full word and its closing word can wait together with the
-  // closing word of a one-beat record right behind it.
+  // sum words waiting for a free write cycle, behind the header words. the
+  // queue holds the most that can wait at once (specification, "Record",
+  // "Format"); a push never finds it full.
 
   dmap_write_queue #(
     .DEPTH (SUM_QUEUE_DEPTH)
