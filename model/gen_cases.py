@@ -775,6 +775,8 @@ def records(scale_w):
     closes_back_to_back(case, rng, others)
     closes_of_three(case, rng, others)
     turn_at_close(case, rng, others)
+    closes_of_four(case)
+    closes_behind_headers(case)
     case.end()
     return case
 
@@ -1059,6 +1061,101 @@ def turn_at_close(case, rng, others):
         assert all(buf.state == CLOSED for buf in model.buffers)
         case.read(REC_SKIP)
         case.read_status()
+
+
+def restart(case, pins):
+    # beats still waiting go out before the reset, or they would follow the next descriptor as
+    # orphans
+    case.tail()
+    case.send()
+    case.sync()
+    case.reset(pins)
+    case.wait(100)
+    case.recover(64)
+    case.write(CONTROL, 0b011)
+    assert all(buf.state == FREE for buf in case.model.buffers) and case.model.last_buffer == 3
+
+
+def whole_slots(case, layers, carriers, seed):
+    # the descriptors understate the noise fourfold, so that 96 entries hold at least four
+    # disagreements in bin 1
+    blocks = []
+    for k, (layer, carrier) in enumerate(zip(layers, carriers)):
+        channel = Channel(gain=1.0, noise=0.05, seed=seed + k)
+        blocks.append(case.channel_group(channel, 0.25, layer=layer, carrier=carrier, modulation=3,
+                                         prb=1, slot=1, rec=1, first=0, last=11, end=1))
+    return blocks
+
+
+def lone_update(case, record, bits):
+    # every layer of the record updates its factor before the next record is fed back
+    model = case.model
+    done = len(model.updates)
+    feedback_block(case, record.tag, bits)
+    case.quiesce(300)
+    own = model.updates[done:]
+    assert record.state == FREE
+    assert [update.layer for update in own] == sorted({h.layer for h in record.headers})
+    for update in own:
+        assert update.disagree[1] >= 4 and update.agree[1] > update.disagree[1]
+        assert update.written and update.factor_next != update.factor_used
+    for ctx in sorted({16 * h.carrier + h.layer for h in record.headers}):
+        case.read(table(ctx))
+
+
+def closes_of_four(case):
+    model = case.model
+    case.label(25, "four one-PRB records from four free buffers")
+    restart(case, 3)
+
+    # the four records close four cycles apart, and their entry and header words take every write
+    # cycle up to the last closing entry word, so all four sum words wait at once
+    blocks = whole_slots(case, range(4), (0, 1, 0, 1), 520)
+    case.tail()
+    case.send()
+    case.sync(SYNC_DET | SYNC_LLR)
+    case.wait(SETTLE_CYCLES)
+    assert [buf.tag for buf in model.buffers] == [4, 5, 6, 7]
+    for k, buf in enumerate(model.buffers):
+        assert buf.state == CLOSED and len(buf.entries) == 96 and len(buf.headers) == 1
+        assert (buf.headers[0].layer, buf.headers[0].carrier) == (k, k % 2)
+    case.read_status()
+
+    # one record at a time, in tag order
+    for record, bits in zip(list(model.buffers), blocks):
+        lone_update(case, record, bits)
+    case.read_counters()
+
+
+def closes_behind_headers(case):
+    model = case.model
+    case.label(26, "three one-PRB records behind seven headers")
+    restart(case, 1)
+
+    # record A of seven one-PRB headers, whose last group records its last beat alone, and three
+    # whole slots right behind it. A's full sum word of slots 3 to 5 and its closing word wait
+    # together with the closing sum words of the other three, five at once.
+    bits = []
+    for g in range(7):
+        channel = Channel(gain=1.0, noise=0.05, seed=630 + g)
+        bits += case.channel_group(channel, 0.25, layer=g, carrier=0, modulation=3, prb=1,
+                                   slot=int(g == 0), rec=1, first=8 if g == 6 else 0, last=11)
+    blocks = [bits] + whole_slots(case, (8, 9, 10), (1, 1, 1), 637)
+    case.tail()
+    case.send()
+    case.sync(SYNC_DET | SYNC_LLR)
+    case.wait(SETTLE_CYCLES)
+    made = list(model.buffers)
+    assert [buf.tag for buf in made] == [4, 5, 6, 7] and all(buf.state == CLOSED for buf in made)
+    assert [h.layer for h in made[0].headers] == list(range(7))
+    assert len(made[0].entries) == 6 * 96 + 32 and made[0].headers[-1].index == 6 * 96
+    assert all(len(buf.entries) == 96 and len(buf.headers) == 1 for buf in made[1:])
+    case.read_status()
+
+    # one record at a time, A first
+    for record, bits in zip(made, blocks):
+        lone_update(case, record, bits)
+    case.read_counters()
 
 
 # update engine
