@@ -246,17 +246,21 @@ release 1.1 had been laid out. Each was mended in the RTL at the cause.
        before it reached the buffer, so counting read stale headers
        (64-QAM entries counted as 16-QAM, or a layer taken as mixed and
        not updated). A closing sum word was lost the same way behind a
-       full one.
+       full one, and when three or four one-PRB records closed back to
+       back behind it.
      - serious
      - Header words and sum words wait for the write port in queues of
-       two and three words, and a buffer becomes CLOSED only when none of
-       its words waits (Record, Format).
-     - bench run ``test=records`` (steps 16 to 24): records of every
-       modulation, of two headers and of seven headers, each with one or
-       two one-PRB records right behind it, fed back with counts read
-       under HOLD and the next factors read. On the RTL before the queues
-       step 18 fails (layer 5's next factor 553 for 483) and step 23 alone
-       fails on the second record's next factor (169 for 194). Step 24
-       opens a record in the cycle after the buffer in its turn becomes
-       CLOSED, placed by simulation of this design's write schedule; all
-       pass at 8e2171a and later.
+       four and eight words, more than the two header words and five sum
+       words that can wait at once, and a buffer becomes CLOSED only when
+       none of its words waits (Record, Format).
+     - bench run ``test=records`` (steps 16 to 26): records of every
+       modulation, of two headers and of seven headers, each with one to
+       three one-PRB records right behind it, and four one-PRB records
+       back to back from four free buffers, fed back with the next factors
+       read. On the RTL with single wait registers step 18 fails (layer
+       5's next factor 553 for 483) and step 23 alone fails (169 for 194);
+       with queues of two and three words step 25 fails (TABLE[0] factor
+       4095 for 256) and step 26 fails, and with a sum queue of four
+       step 26 still fails. Step 24 opens a record in the cycle after the
+       buffer in its turn becomes CLOSED, placed by simulation of this
+       design's write schedule. All pass at 22ac7bc.

@@ -368,7 +368,7 @@ A new record takes the first buffer in round-robin order after the one
 used last that is FREE or CLOSED, never one that is WRITING or COUNTING. A
 CLOSED record taken this way is lost. If no buffer qualifies, the slot is
 not recorded and ``REC_SKIP`` counts it. After a core reset the first
-record takes buffer 0. Records stay WRITING up to 16 cycles after their
+record takes buffer 0. Records stay WRITING up to 18 cycles after their
 last beat and two buffers can be COUNTING at once, so slots of one short
 group each can find no buffer.
 
@@ -382,8 +382,8 @@ has been reused four times since.
 The record's slot parity is the slot parity at its open, after the toggle
 by its own group's SLOT flag. The slot parity is a bit that is zero after a
 core reset and toggles at each group with SLOT set. A record that ends at
-its END group is CLOSED at most 16 cycles after its last recorded LLR beat
-has left the block.
+its END group is CLOSED at most 18 cycles after its last recorded LLR beat
+has left the block (see "Format").
 
 Format
 ~~~~~~
@@ -442,15 +442,53 @@ Sum slot h is in word 239 - (h div 3), bits 42 (h mod 3) to
 42 (h mod 3) + 41. Unwritten bits of a written word are zero; words that
 are never written are undefined.
 
-Entry, header and sum words share the buffer's one write port. Entry words
-are written as they fill, and the part-filled last one at the close. A
-header word is written when its third header is added and at the close,
-and a sum word when its third slot is added and at the close. These wait
-in queues for a cycle without an entry word, header words ahead of sum
-words. A record can close two cycles after the one before it (a one-PRB
-slot whose last recorded RE is in its first beat), so two header words and
-three sum words can wait at once, and the queues hold that many. A buffer
-becomes CLOSED only when none of its words is waiting.
+Entry, header and sum words share one write path into the buffers, a word
+a cycle. Entry words are written as they fill, and the part-filled last
+one at the close. A header word is written when its third header is added
+and at the close, and a sum word when its third slot is added and at the
+close. These wait in queues, in order, for a cycle without an entry word,
+header words ahead of sum words. A buffer becomes CLOSED only when none of
+its words is waiting.
+
+The depths of the queues follow from the write cycles that a record needs
+and has. A group of n beats takes at least n + 1 cycles (its first beat
+follows a descriptor or an idle cycle) and gives at most 0.75 n entry words
+(96 bits a beat). A record has one header word and one sum word for every
+three headers or part of three, and at most one header a group. So a
+record of two groups or more needs fewer write cycles than it has, and
+only a record of one group can need one more: a 256-QAM one-PRB record
+writes three entry words, a header word and a sum word in four cycles.
+At most four records have words waiting at once, since a buffer stays
+WRITING until its words are written and a new record needs a buffer that
+is not WRITING.
+
+Header words wait only behind entry words, and a record's entry and header
+words fit in its own cycles. A header word therefore waits only around a
+close, where a record's part-filled entry word and header word meet the
+entry words of the record behind it. Two closes are at least two cycles
+apart (a one-PRB slot whose last recorded RE is in its first beat), and
+the record after such a pair takes at least four cycles, so at most two
+header words wait at once.
+
+Sum words also wait behind header words. A record's close leaves at most
+two of its own waiting: its closing word and the full word that its last
+header completes, pushed a few cycles before. Its earlier sum words are
+written in the spare cycles of its own groups, which serve the older
+records' words first. A record of one group has one sum word, and a record
+behind the oldest waiting one that has two sum words has at least four
+groups, whose spare cycles write the older words first. So the oldest
+waiting record holds at most two sum words and each of the three behind
+it one, and at most five sum words wait at once. Four 256-QAM one-PRB
+slots back to back from four free buffers leave four waiting, and three
+such slots right behind a record whose last header opens on its last
+beat leave five.
+
+The header queue holds four words and the sum queue eight, more than the
+bounds, so a word is never pushed into a full queue. The records behind
+the oldest waiting one can take every write cycle for at most 12 cycles
+(three 256-QAM one-PRB records) before all four buffers are WRITING, so
+its words are written, and it becomes CLOSED, within 18 cycles of its last
+recorded LLR beat leaving the block.
 
 Short records
 ~~~~~~~~~~~~~
