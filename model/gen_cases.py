@@ -777,6 +777,7 @@ def records(scale_w):
     turn_at_close(case, rng, others)
     closes_of_four(case)
     closes_behind_headers(case)
+    turn_in_every_entry(case, rng, others)
     case.end()
     return case
 
@@ -1156,6 +1157,59 @@ def closes_behind_headers(case):
     for record, bits in zip(made, blocks):
         lone_update(case, record, bits)
     case.read_counters()
+
+
+def turn_in_every_entry(case, rng, others):
+    model = case.model
+    case.label(27, "record in turn as its buffer turns CLOSED, every sum queue entry")
+    restart(case, 1)
+
+    # step 24's rounds from empty queues. A spare record of four headers makes a round push 11
+    # sum words, so over eight rounds A's closing sum word waits in each of the eight entries.
+    x_groups = [dict(layer=g, prb=prb, first=0, last=12 * prb - 1)
+                for g, prb in enumerate((1, 4, 8, 2, 4, 2))]
+    x_groups.append(dict(layer=6, prb=1, first=8, last=11))
+    behind = [dict(layer=8, modulation=2, last=11), dict(layer=9, modulation=3, last=11),
+              dict(layer=10, modulation=3, last=1)]
+    spare = [dict(layer=13, carrier=1, modulation=0)]
+    wide = [dict(layer=layer, carrier=1, modulation=0) for layer in (11, 12, 13, 14)]
+    pushed = 0
+    positions = set()
+    for _ in range(8):
+        # spare records up to buffer 2, the first of four headers
+        groups = wide
+        while (model.last_buffer + 1) % 4 != 3:
+            stale_record(case, rng, others, groups)
+            pushed += (len(groups) + 2) // 3
+            groups = spare
+        case.tail()
+        case.send()
+        case.sync(SYNC_DET | SYNC_LLR)
+        skipped = model.status["REC_SKIP"]
+
+        # X, A, B, C and D
+        for g, fields in enumerate(x_groups):
+            case.channel_group(random_channel(rng, 3), 0.6, carrier=0, modulation=3, slot=int(g == 0),
+                               rec=1, **fields)
+        for fields in behind:
+            case.channel_group(random_channel(rng, fields["modulation"]), 0.6, carrier=1, prb=1,
+                               slot=1, rec=1, first=0, end=1, **fields)
+        case.channel_group(random_channel(rng, 1), 0.6, idle=2, layer=14, carrier=1, modulation=1,
+                           prb=1, slot=1, rec=1, first=0, last=11, end=1)
+        record = model.buffers[3]
+        case.tail()
+        positions.add((pushed + 3) % 8)
+        pushed += 3 + len(behind) + 1
+
+        # D replaces X, nothing skipped
+        assert record.state == CLOSED and len(record.headers) == 7
+        assert model.last_buffer == 3 and model.buffers[3].tag != record.tag
+        assert model.status["REC_SKIP"] == skipped
+        settle(case, rng, others)
+        assert all(buf.state == CLOSED for buf in model.buffers)
+        case.read(REC_SKIP)
+        case.read_status()
+    assert len(positions) == 8
 
 
 # update engine
