@@ -368,7 +368,7 @@ A new record takes the first buffer in round-robin order after the one
 used last that is FREE or CLOSED, never one that is WRITING or COUNTING. A
 CLOSED record taken this way is lost. If no buffer qualifies, the slot is
 not recorded and ``REC_SKIP`` counts it. After a core reset the first
-record takes buffer 0. Records stay WRITING up to 18 cycles after their
+record takes buffer 0. Records stay WRITING up to 24 cycles after their
 last beat and two buffers can be COUNTING at once, so slots of one short
 group each can find no buffer.
 
@@ -382,7 +382,7 @@ has been reused four times since.
 The record's slot parity is the slot parity at its open, after the toggle
 by its own group's SLOT flag. The slot parity is a bit that is zero after a
 core reset and toggles at each group with SLOT set. A record that ends at
-its END group is CLOSED at most 18 cycles after its last recorded LLR beat
+its END group is CLOSED at most 24 cycles after its last recorded LLR beat
 has left the block (see "Format").
 
 Format
@@ -484,11 +484,20 @@ such slots right behind a record whose last header opens on its last
 beat leave five.
 
 The header queue holds four words and the sum queue eight, more than the
-bounds, so a word is never pushed into a full queue. The records behind
-the oldest waiting one can take every write cycle for at most 12 cycles
-(three 256-QAM one-PRB records) before all four buffers are WRITING, so
-its words are written, and it becomes CLOSED, within 18 cycles of its last
-recorded LLR beat leaving the block.
+bounds, so a word is never pushed into a full queue.
+
+The same count gives the time to CLOSED. The oldest waiting record's last
+two sum words need two write cycles that the records behind it leave
+free, and at most three records can follow it before all four buffers are
+WRITING. A one-group 256-QAM record of k PRBs takes 3k + 1 cycles and
+leaves floor(0.75 k) of them free after its entry words and header word,
+and records of other modulations or of more groups leave more. The
+second free cycle therefore comes within 18 cycles of the oldest record's
+closing words reaching the write port (two one-PRB records and then a
+three-PRB record whose second free cycle falls near its end). The buffer
+reads CLOSED three cycles after its last word is written, so within 21
+cycles of its last recorded LLR beat leaving the block, and the
+specification allows 24.
 
 Short records
 ~~~~~~~~~~~~~

@@ -1028,7 +1028,7 @@ def turn_at_close(case, rng, others):
     spare = [dict(layer=13, carrier=1, modulation=0)]
 
     # two idle cycles before D's descriptor make D open its record one cycle after X's buffer turns
-    # CLOSED, ten cycles after X's last beat left. The specification allows 16, so this placement
+    # CLOSED, ten cycles after X's last beat left. The specification allows 24, so this placement
     # follows this design's write schedule and was found in simulation. It fails a close that waits
     # on another buffer's queued sum word, which turns D away from buffer 3. A round queues ten sum
     # words, three of them X's, so A's closing sum word waits in another entry of the sum queue in

@@ -60,7 +60,7 @@ The cases avoid the others or accept both.
 | group events                   | SLOT, record open and record close act at a group's first framed beat. No case sends a group that has flags but no data beats. |
 | first buffer after a reset     | buffer 0                                         |
 | a kept factor or limit         | equal to the value used by the record, and the table is written when either next value differs from the used one |
-| record close                   | feedback is sent at least 32 cycles after the last recorded LLR beat, because the buffer becomes CLOSED up to 18 cycles after that beat |
+| record close                   | feedback is sent at least 32 cycles after the last recorded LLR beat, because the buffer becomes CLOSED up to 24 cycles after that beat |
 | 64-QAM level spacing           | 10113, as listed, although 2^16 / sqrt(42) rounds to 10112 |
 | feedback for a counted record  | a beat naming a record whose counting has ended counts in `FB_UNMATCHED`, also while its buffer is still COUNTING for the update. No case sends one before the update is over. |
 
