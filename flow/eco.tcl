@@ -654,29 +654,56 @@ proc eco_finish {block rerouted added resized swapped before eco_start} {
     # registers capture that much later. Where hold still misses, each such
     # buffer takes a faster flavour if that raises the worst hold and keeps
     # setup at the margin or no worse.
+    # A buffer is tried again after another has been swapped, since the
+    # worst hold path may only then be behind it (14fdf20: the first buffer,
+    # ahead of 13 registers of the descriptor unit, was turned down while
+    # another buffer's registers held the worst path, and kept -3.7 ps).
     if {[sta::worst_slack -min] < 0} {
-      foreach name $added {
-        set inst [$block findInst $name]
-        if {![string match eco_clkbuf_* $name] || $inst eq "NULL"
-            || [faster_master [$inst getMaster]] eq "NULL"} {
-          continue
+      set taken 1
+      while {$taken && [sta::worst_slack -min] < 0} {
+        set taken 0
+        foreach name $added {
+          set inst [$block findInst $name]
+          if {![string match eco_clkbuf_* $name] || $inst eq "NULL"
+              || [faster_master [$inst getMaster]] eq "NULL"} {
+            continue
+          }
+          set master [$inst getMaster]
+          set hold_before [sta::worst_slack -min]
+          set setup_before [sta::worst_slack -max]
+          swap_master $inst [faster_master $master]
+          if {[sta::worst_slack -min] <= $hold_before
+              || [sta::worst_slack -max] < min($setup_before, $::env(SETUP_SLACK_MARGIN))} {
+            swap_master $inst $master
+            continue
+          }
+          dict set swapped $name [[$inst getMaster] getName]
+          lappend resized $name
+          set taken 1
+          utl::info FLW 937 [format "eco: %s to %s, hold %.1f ps" $name [[$inst getMaster] getName] \
+            [sta::worst_slack -min]]
         }
-        set master [$inst getMaster]
-        set hold_before [sta::worst_slack -min]
-        set setup_before [sta::worst_slack -max]
-        swap_master $inst [faster_master $master]
-        if {[sta::worst_slack -min] <= $hold_before
-            || [sta::worst_slack -max] < min($setup_before, $::env(SETUP_SLACK_MARGIN))} {
-          swap_master $inst $master
-          continue
-        }
-        dict set swapped $name [[$inst getMaster] getName]
-        lappend resized $name
-        utl::info FLW 937 [format "eco: %s to %s, hold %.1f ps" $name [[$inst getMaster] getName] \
-          [sta::worst_slack -min]]
       }
       set after [figures]
       print_figures "after the clock buffers' flavour" $after
+    }
+    # The same buffers delay the launching registers of their paths, and
+    # setup can miss after the reroute (14fdf20: -4.6 ps at the slow corner
+    # from stage 2 to stage 3 of the descriptor unit). Faster flavours of the
+    # data cells mend it up to 5 ps, which leaves sign-off's timer some room
+    # and keeps the leakage that it costs to a few paths, and hold is
+    # checked again after it.
+    if {[sta::worst_slack -max] < 0} {
+      set faster [vt_swap $block 5.0 6]
+      set swapped [dict merge $swapped $faster]
+      lappend resized {*}[dict keys $faster]
+      if {[sta::worst_slack -min] < $::env(DMAP_ECO_HOLD_MARGIN)} {
+        set slowed [hold_vt_swap $block $::env(DMAP_ECO_HOLD_MARGIN) 4]
+        set swapped [dict merge $swapped $slowed]
+        lappend resized {*}[dict keys $slowed]
+      }
+      set after [figures]
+      print_figures "after the second Vt swap" $after
     }
   }
 
