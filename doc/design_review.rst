@@ -253,7 +253,7 @@ release 1.1 had been laid out. Each was mended in the RTL at the cause.
        four and eight words, more than the two header words and five sum
        words that can wait at once, and a buffer becomes CLOSED only when
        none of its words waits (Record, Format).
-     - bench run ``test=records`` (steps 16 to 26): records of every
+     - bench run ``test=records`` (steps 16 to 27): records of every
        modulation, of two headers and of seven headers, each with one to
        three one-PRB records right behind it, and four one-PRB records
        back to back from four free buffers, fed back with the next factors
@@ -261,6 +261,7 @@ release 1.1 had been laid out. Each was mended in the RTL at the cause.
        5's next factor 553 for 483) and step 23 alone fails (169 for 194);
        with queues of two and three words step 25 fails (TABLE[0] factor
        4095 for 256) and step 26 fails, and with a sum queue of four
-       step 26 still fails. Step 24 opens a record in the cycle after the
-       buffer in its turn becomes CLOSED, placed by simulation of this
-       design's write schedule. All pass at 22ac7bc.
+       step 26 still fails. Steps 24 and 27 open a record in the cycle
+       after the buffer in its turn becomes CLOSED, placed by simulation of
+       this design's write schedule, step 27 with each entry of the sum
+       queue holding another buffer's word. All pass at 145d08d.
