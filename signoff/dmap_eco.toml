@@ -13,7 +13,7 @@ gds = "build/flow/results/asap7/dmap/eco/6_final.gds"
 start = "build/flow/results/asap7/dmap/base/6_final.odb"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "logic", "clock_tree"]
 # The ECO's new wires stay at or below M4 (ECO_TOP_LAYER), and the wires
-# that it removed lay on M1 to M4 (make eco-metal, eco_edits.txt): every
-# mask from V4 and M5 up is unchanged.
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+# that it removes lie on M6 and below (make eco-metal, eco_edits.txt):
+# every mask from V6 and M7 up is unchanged.
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "a metal-only ECO: every cell, fill cell, pin and the outline stay as signed off; the ECO rewires spare cells and existing pins and reroutes only the changed nets"
