@@ -490,3 +490,15 @@ standard-cell area that the flow reports.
      - 0
      - 13,664
      - Record write queues
+   * - rel-40a
+     - 14fdf20, ECO stage again at fa18a4b (sign-off and scripts at fa18a4b, same RTL); metal-only ECO of 3222c16
+     - 12
+     - SIGNOFF FAIL (25 checks pass): hold -3.7 ps FF (two scan paths), core_clk port registers 65.7 ps of 50 at SS; after the metal-only ECO record_queue_hold SIGNOFF FAIL (27 checks pass), hold +3.3 ps FF, port registers unchanged; idle power 13.93%, quarter 31.59% of 32.26 mW
+     - 105,136 (after the flow)
+     - +10.1
+     - 0
+     - 2
+     - 0
+     - 0
+     - 14,265
+     - Record queue depths

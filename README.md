@@ -12,63 +12,70 @@ repair hooks.
 
 Status: release 1.1 (commit 872ac8c, tag `release-1.1`) is the last
 released layout, and release 1.0 stays buildable at tag `release-1.0`.
-Main mends three functional faults found after release 1.1: a record opened
+Main mends four functional faults found after release 1.1: a record opened
 at a later REC group of a slot whose first REC group passed with
 RECORD_EN clear, an update rule that settled where a bin's LLRs average
-its nominal centre rather than at the calibrated factor, and header and
-sum words that the record writer lost when a record closed two cycles
-after the one before it (specification, "Record" and "Update engine";
-design review F1 to F3). It also carries release 1.2's spare cells, with a
-clock gate for a few neighbouring clusters, sizes the buffers over the
-clock gates at the tree stage and swaps leaky cells in the ECO stage
-(specification, "Idle power"), and synthesizes a lane alone
-(specification, "Synthesis"). Main's layout signs off: `make signoff
-SIGNOFF_FLAGS=--record` in a clean clone of commit bcfd730 with an empty
-build folder (run "Record write queues", row rel-34a in `runs/runs.rst`,
-`runs/signoff.csv` its record) ran every stage from synthesis to GDS and
-gave SIGNOFF PASS (27 checks; setup +12.2 ps at SS, hold +2.4 ps at FF),
-and the project's scripts that follow it in the same `make signoff` all
-pass: scan shift, four-state check, final figures, clock report, spare
-report and the power reports (idle 13.52%, quarter load 31.32%
-of 31.74 mW). Its sign-off and scripts ran after the clone had been
-brought to commit ff29f2e, which adds steps 23 and 24 of the records case
-and documents and changes nothing that the flow reads. No `--release`
-run, views or release tag were made. CI (`.ci/run`, empty HOME) passed
-on clean checkouts of ff29f2e and of 7645b3a, which adds the run's
-records.
+its nominal centre rather than at the calibrated factor, header and sum
+words that the record writer lost when a record closed two cycles after
+the one before it, and sum words that it lost when the records of three
+or four back-to-back one-PRB slots closed behind a record (specification,
+"Record" and "Update engine"; design review F1 to F3). The record writer's
+queues now hold four header words and eight sum words, against at most
+two and five that can wait, and a record that ends at its END group is
+CLOSED within 24 cycles of its last recorded LLR beat, where the
+specification said 16 before (specification, "Record", "Format"). Main
+also carries release 1.2's spare cells, with a clock gate for a few
+neighbouring clusters, sizes the buffers over the clock gates at the tree
+stage and swaps leaky cells in the ECO stage (specification, "Idle
+power"), and synthesizes a lane alone (specification, "Synthesis").
 
-After that run main adds a test case and changes no RTL and nothing that
-the flow reads, so rel-34a's layout figures stand for main. The case
-`reset_feedback` (core resets while an accepted feedback beat waits behind
-the beat being counted; DMAP reference model, "Use") runs as an extra
-bench of the sign-off configuration, since the bench of `design.json`
-holds twelve runs, its most; the coverage and mutant checks run it, in CI
-too. On the RTL with the feedback capture register's reset removed
-(`tests/faults/capture_valid_reset.patch`, applied with `patch -p1` in a
-copy) `FB_UNMATCHED` reads 1 for 0 after each of its two resets, so
-`signoff run signoff/dmap.toml --only coverage` stops with that run
-failing, and the case's binary failed from all of 20 random starts
-(`+verilator+rand+reset+2`, seeds 1 to 20), where the unchanged RTL passed
-from all 20. With the case, `signoff run --only
-lock,design,bench,coverage,mutants` passes with coverage 99.5% of lines
-and branches and mutants 86.7% (26 of 30) and 95% (19 of 20), as at
-rel-34a. CI (`.ci/run`, empty HOME) passed on a clean checkout of
-df669d1; the commit after it changes the README only.
+Main's layout does not sign off. `make signoff SIGNOFF_FLAGS=--record
+FLOW_CORES=8` in a clean clone of commit 14fdf20 with an empty build
+folder, continued from the ECO stage at fa18a4b (run "Record queue
+depths", row rel-40a in `runs/runs.rst`, `runs/signoff.csv` its record),
+gave SIGNOFF FAIL: 25 checks pass, and slack (hold -3.7 ps at FF on two
+scan paths) and clocks (core_clk port registers 65.7 ps from the mean
+clock arrival at SS, limit 50 ps) fail. The metal-only ECO
+`eco/record_queue_hold.eco` (`make eco-metal ECO_NAME=record_queue_hold`,
+then `make eco-signoff SIGNOFF_FLAGS=--record`) mends the hold: its
+sign-off gives SIGNOFF FAIL with 27 checks passed and only clocks failed
+(the same port-register skew), hold +3.3 ps at FF, and its frozen check
+confirms a metal-only change. The port-register skew needs a change at
+the tree stage and a new run; both misses now stand in `tb/pending`. The
+project's scripts in the same `make signoff` ran on the base: scan shift
+(16 of 16 chains), four-state check (11 of 11), clock report and spare
+report pass, final figures fail on the same port-register skew, and the
+power reports pass (idle 13.93%, quarter load 31.59% of 32.26 mW). No
+`--release` run, views or release tag were made. CI (`.ci/run`, empty
+HOME) passed on a clean checkout of 145d08d, which has the RTL, the test
+steps and the case notes; the commits after it change the specification,
+the ECO stage and its configuration, the ECO description, the pending
+list and the records of the run.
+
+The case `reset_feedback` (core resets while an accepted feedback beat
+waits behind the beat being counted; DMAP reference model, "Use") runs as
+an extra bench of the sign-off configuration, since the bench of
+`design.json` holds twelve runs, its most; the coverage and mutant checks
+run it, in CI too. On the RTL with the feedback capture register's reset
+removed (`tests/faults/capture_valid_reset.patch`, applied with `patch
+-p1` in a copy) `FB_UNMATCHED` reads 1 for 0 after each of its two
+resets, so `signoff run signoff/dmap.toml --only coverage` stops with that
+run failing.
 
 ## Targets and results
 
-| target | limit | release 1.1 (release-12j) | main (rel-34a, commit bcfd730) |
+| target | limit | release 1.1 (release-12j) | main (rel-40a, commit 14fdf20) |
 |---|---|---|---|
-| core_clk 1.0 GHz, cfg_clk 500 MHz, setup | slack >= 0 in func and shift, SS, TT and FF | +2.5 ps at SS (1.0: +16.6); +156.4 TT, +201.6 FF | +12.2 ps at SS; +161.0 TT, +207.4 FF (sign-off) |
-| hold | slack >= 0 | +3.7 ps at FF, +10.1 TT, +17.4 SS (1.0: +6.1 FF, +21.3 SS) | +2.4 ps at FF, +9.4 TT, +8.7 SS (sign-off) |
+| core_clk 1.0 GHz, cfg_clk 500 MHz, setup | slack >= 0 in func and shift, SS, TT and FF | +2.5 ps at SS (1.0: +16.6); +156.4 TT, +201.6 FF | +10.1 ps at SS; +139.3 TT, +184.4 FF (base sign-off) |
+| hold | slack >= 0 | +3.7 ps at FF, +10.1 TT, +17.4 SS (1.0: +6.1 FF, +21.3 SS) | -3.7 ps at FF (two scan paths, missed), +8.9 TT, +7.8 SS (base sign-off); +3.3 ps at FF after the metal-only ECO (ECO sign-off) |
 | port budgets (det 400, hd 500, llr 650, axi 1000 ps) | met at sign-off | met | met (sign-off) |
-| registers on port paths against the mean clock arrival | within 5% of the period | 33.8 ps of 50 (core_clk), 3.4 ps of 100 (cfg_clk) (`make final-figures`) | 49.2 ps of 50 (core_clk), 15.9 ps of 100 (cfg_clk) (`make final-figures`) |
-| clock-pin slew at TT | <= 60 ps | 55.8 ps, clocks check passes (`make clock-report`) | 49.1 ps, clocks check passes (sign-off) |
-| core_clk register skew | well under 100 ps | 78.6 ps at SS, 62.5 ps at TT | 72.9 ps at SS, 56.5 ps at TT (`make clock-report`) |
-| cfg_clk against core_clk, mean register arrival | within 10 ps at SS and TT | +1.0 ps at SS (349.0 against 348.0), +4.1 ps at TT (255.8 against 251.7); 1.0: +28.9 and +20.6 | -1.0 ps at SS (338.1 against 339.1), +3.1 ps at TT (247.4 against 244.3) (`make clock-report`) |
-| hold buffers | a few hundred, under 500 | 244 (243 HB4xp67 delay cells, 1 BUFx2): 230 on input ports, 9 functional, 5 scan shift (1.0: 4,994) | 302 (297 HB4xp67, 5 BUFx2): 268 on input ports, 27 scan shift, 7 functional (`make clock-report`) |
+| registers on port paths against the mean clock arrival | within 5% of the period | 33.8 ps of 50 (core_clk), 3.4 ps of 100 (cfg_clk) (`make final-figures`) | 65.7 ps of 50 (core_clk, `u_input/s0_desc[24]`, 17 of 523 over at SS, 1 at TT), missed; 18.1 ps of 100 (cfg_clk) (sign-off, `make final-figures`) |
+| clock-pin slew at TT | <= 60 ps | 55.8 ps, clocks check passes (`make clock-report`) | 53.6 ps (sign-off) |
+| core_clk register skew | well under 100 ps | 78.6 ps at SS, 62.5 ps at TT | 120.7 ps at SS, 93.5 ps at TT (`make clock-report`), over 100 ps at SS |
+| cfg_clk against core_clk, mean register arrival | within 10 ps at SS and TT | +1.0 ps at SS (349.0 against 348.0), +4.1 ps at TT (255.8 against 251.7); 1.0: +28.9 and +20.6 | +0.3 ps at SS (366.8 against 366.5), +3.5 ps at TT (268.4 against 264.9) (`make clock-report`) |
+| hold buffers | a few hundred, under 500 | 244 (243 HB4xp67 delay cells, 1 BUFx2): 230 on input ports, 9 functional, 5 scan shift (1.0: 4,994) | 371 (367 HB4xp67, 4 BUFx2): 261 on input ports, 96 scan shift, 14 functional (`make clock-report`) |
 | slew, capacitance, fanout | Liberty and SDC limits | met at every corner | met (sign-off electrical) |
-| static IR drop | <= 2% per rail | VDD 1.19%, VSS 1.22% | VDD 1.20%, VSS 1.22% |
+| static IR drop | <= 2% per rail | VDD 1.19%, VSS 1.22% | VDD 1.19%, VSS 1.22% |
 | DRC, LVS | no class beyond a stock block's; clean | both pass | both pass |
 | routing, antennas | clean | passes; global route 0 overflow, detailed route 0 violations | routing passes; global route 0 overflow, detailed route 0 violations |
 | equivalence, RTL comparison, crossings | proved | equiv, rtl and crossings pass | equiv, rtl and crossings pass |
@@ -78,17 +85,18 @@ df669d1; the commit after it changes the README only.
 | latency, input register to output register | constant, <= 8 cycles | 7 cycles, asserted on every beat | 7 cycles |
 | coverage | >= 90% lines and branches | 99.6% lines, 99.6% branches | 99.5% lines, 99.5% branches |
 | mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20) | 86.7% (26 of 30), 95% (19 of 20) |
-| synthesized cells | estimate 48,000; bar 96,000 logic cells | 91,298 with buffers | 98,636 with buffers, 91,432 logic cells (sign-off size check on the joined netlist) |
-| SLVT share | <= 35% of cells | 29.5% of 91,264 placed cells (1.0: 27.9% of 96,443) (`make final-figures`) | 8.8% of 101,658 standard cells after the flow (`make final-figures`) |
-| outline, fixed at RTL freeze | die <= 34,538 um2 | die 227.61 x 151.74 um (34,537.5 um2); 56.1% after the flow (1.0: 57.1%) | same die; 60.2% after the flow |
-| scan shift through every chain (`make netsim-scan`) | 16 chains pass | 16 of 16 on the final netlist, with the tracer of 14c84ca | 16 of 16 on the final netlist (9,934 scan flops) |
+| synthesized cells | estimate 48,000; bar 96,000 logic cells | 91,298 with buffers | 101,355 with buffers, 94,015 logic cells (sign-off size check on the joined netlist) |
+| SLVT share | <= 35% of cells | 29.5% of 91,264 placed cells (1.0: 27.9% of 96,443) (`make final-figures`) | 9.5% of 105,136 standard cells after the flow (`make final-figures`) |
+| outline, fixed at RTL freeze | die <= 34,538 um2 | die 227.61 x 151.74 um (34,537.5 um2); 56.1% after the flow (1.0: 57.1%) | same die; 62.0% after the flow |
+| scan shift through every chain (`make netsim-scan`) | 16 chains pass | 16 of 16 on the final netlist, with the tracer of 14c84ca | 16 of 16 on the final netlist (10,855 scan flops) |
 | no control output unknown after reset (`make netsim-xcheck`) | 11 outputs known | 11 of 11 on the final netlist | 11 of 11 on the final netlist |
-| idle and quarter-load standard-cell power, 20,000 cycles each | <= 15% and <= 40% of full load | idle 14.30%, quarter 32.12% of 31.71 mW (`make power-reports`); margins 0.70 and 7.88 points | idle 13.52%, quarter 31.32% of 31.74 mW (`make power-reports`); margins 1.48 and 8.68 points |
-| floorplan and scan targets (`scripts/check_floorplan.tcl`) | pass | all items pass | all items pass (CI) |
+| idle and quarter-load standard-cell power, 20,000 cycles each | <= 15% and <= 40% of full load | idle 14.30%, quarter 32.12% of 31.71 mW (`make power-reports`); margins 0.70 and 7.88 points | idle 13.93%, quarter 31.59% of 32.26 mW (`make power-reports`); margins 1.07 and 8.41 points |
+| floorplan and scan targets (`scripts/check_floorplan.tcl`) | pass | all items pass | all items pass (CI); utilization 60.0% at floorplan, the check's upper bound |
 
-The main column's layout figures come from rel-34a (run "Record write
-queues"): its sign-off run and the project's scripts that followed it in
-the same `make signoff`; coverage and mutants from the same sign-off run.
+The main column's layout figures come from rel-40a (run "Record queue
+depths"): the base's sign-off run and the project's scripts that followed
+it in the same `make signoff`, coverage and mutants from the same sign-off
+run, and the hold after the metal-only ECO from the ECO's sign-off.
 
 Macro timing and power rest on typical-only macro views and are
 estimates.
@@ -103,22 +111,27 @@ changes after the freeze (run "RTL changes after the freeze") bring the
 area with scan to 11,955.7 um2, so `make flow-outline-check` now shows a
 different outline; the frozen one stays. The record and update fixes
 (run "Record and update fixes") bring the synthesized standard cells to
-11,845.4 um2 before scan, and the record write queues (run "Record write
-queues") to 12,142.6 um2, with a utilization at floorplan of 58.5% on the
-frozen outline, which the floorplan check holds within 52 to 60%.
+11,845.4 um2 before scan, the record write queues (run "Record write
+queues") to 12,142.6 um2, and their depths of four and eight words (run
+"Record queue depths") to 12,683.0 um2, with a utilization at floorplan of
+60.0% on the frozen outline, the upper end of the 52 to 60% that the
+floorplan check holds.
 
 ## Layout
 
-![main layout](doc/images/record_write_queues.png)
+![main layout](doc/images/record_queue_depths.png)
 
-The final layout of main's run (run "Record write queues", row rel-34a,
-commit bcfd730), drawn by `scripts/layout_picture.py`: record buffers and
+The final layout of main's run after its metal-only ECO (run "Record queue
+depths", row rel-40a, commit 14fdf20, the ECO of 3222c16), drawn by
+`scripts/layout_picture.py`: record buffers and
 counter banks (dark) along the north edge, lanes 0 to 3 (red, orange,
 yellow, green) across the south and middle, the descriptor unit (light
 blue) and input unit (blue) in the west and south-west, the statistics
 unit, record writer and update engine (teal) east of the macros, the
 tables (violet) south of them; spare cells are black marks. The layout of
-the run "Idle power" (rel-30a) is `doc/images/idle_power.png`.
+the run "Record write queues" (rel-34a, the last that signed off) is
+`doc/images/record_write_queues.png`, and that of the run "Idle power"
+(rel-30a) `doc/images/idle_power.png`.
 Release 1.1's final layout is `doc/images/final.png`.
 
 ## Using it
@@ -153,24 +166,40 @@ Verilator, Icarus Verilog, KLayout, Python 3 with pytest.
 
 ## Open items
 
-Open items stand in `tb/pending`, the project's only list, which is empty:
-main's run has nothing open at sign-off. These misses and weaknesses stay
-listed:
+Open items stand in `tb/pending`, the project's only list: the core_clk
+port-register skew at SS and TT (for the base and the ECO) and the base's
+hold at FF, so a sign-off run on main's layout ends in SIGNOFF OPEN at
+best, not PASS. These misses and weaknesses stay listed:
 
-- Main's layout (run "Record write queues", row rel-34a): SIGNOFF PASS
-  with hold at the fast corner of +2.4 ps (`det_data[88]` to
-  `u_input/s0_desc[88]`), setup at the slow corner of +12.2 ps (lane 0's
-  stage 4 to 5), and the core_clk port registers 49.2 ps from the mean
-  clock arrival against a limit of 50 ps (`u_input/s0_rec_mask[0]`). A
-  `--release` run, the views and a release tag were not made.
-- The depths of the record writer's queues (two header words, three sum
-  words) rest on the write schedule as worked through and on simulation
-  of random and targeted streams, which never filled them further; no
-  proof of them was run. Step 24 of the records case rests on this
-  design's write schedule (a record opens in the cycle after the buffer in
-  its turn becomes CLOSED, where the specification allows 16 cycles) and
-  must be placed again if that schedule changes.
-- The idle power ratio of 13.52% leaves 1.48 points. In rel-24h's idle
+- Main's layout (run "Record queue depths", row rel-40a) does not sign
+  off. The core_clk port registers reach 65.7 ps from the mean clock
+  arrival at SS against a limit of 50 ps (17 of 523 over, the latest
+  `u_input/s0_desc[24]` at 432.2 ps against a mean of 366.5; 54.6 ps and
+  one register at TT); rel-34a had 49.2 ps. The register skew at SS grew
+  from 72.9 to 120.7 ps with them. Not analysed further: the tree stage,
+  whose arrivals the ECO stage and the metal-only ECO keep, must bring
+  these registers nearer the mean, and that needs a new run from the tree
+  stage.
+- The base layout misses hold at FF by 3.7 and 2.7 ps on two scan paths
+  whose capturing flops the ECO stage put behind new clock buffers; the
+  metal-only ECO `eco/record_queue_hold.eco` mends them, outside `make
+  signoff`, which builds the base only. Setup at SS is +10.1 ps after the
+  ECO stage's second Vt swap (b0496bb).
+- The bounds of the record writer's queues (two header words, five sum
+  words) and the time to CLOSED (21 cycles, 24 allowed) rest on the
+  argument in the specification ("Record", "Format") and on 12,372 random
+  and targeted streams of the RTL with queues of 16 words (run "Record
+  queue depths"); no proof of them was run, and the streams and the
+  monitor are not in the tree. The reference model does not model how
+  long a buffer stays WRITING, so streams that open a record within that
+  time are not cases. Steps 24 and 27 of the records case rest on this
+  design's write schedule (a record opens in the cycle after the buffer
+  in its turn becomes CLOSED) and must be placed again if that schedule
+  changes. The test case format's case table (a locked copy) does not list
+  step 27.
+- The floorplan's utilization is 60.0%, the floorplan check's upper bound,
+  after the queues' 2,723 cells.
+- The idle power ratio of 13.93% leaves 1.07 points (13.52% at rel-34a). In rel-24h's idle
   run the clock buffers over registers that no gate shuts took 1.14 mW and
   those registers' clock pins 1.31 mW (1,102 SDFHx1); neither is changed
   by the idle power steps, and the tree builder still makes every other
@@ -185,8 +214,8 @@ listed:
   form has not been run since.
 - The leakage step's tier at 25 ps of slack went back whole on rel-24h's
   database (it left the worst setup 1.8 ps below its start); on rel-30a's
-  it kept 914 cells and sent 6,326 back; on rel-34a's it went back whole
-  (setup 9.24 ps against 12.19).
+  it kept 914 cells and sent 6,326 back; on rel-34a's and rel-40a's it went
+  back whole (setup 9.24 ps against 12.19, and 5.03 against 10.42).
 - The ECO routing's design-rule check reads the whole database (26 GB) and
   the router keeps up to 22 GB, so each runs in a process of its own; two
   such processes at once do not fit the machine's 47 GB.
