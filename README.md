@@ -47,10 +47,11 @@ project's scripts in the same `make signoff` ran on the base: scan shift
 report pass, final figures fail on the same port-register skew, and the
 power reports pass (idle 13.93%, quarter load 31.59% of 32.26 mW). No
 `--release` run, views or release tag were made. CI (`.ci/run`, empty
-HOME) passed on a clean checkout of 145d08d, which has the RTL, the test
-steps and the case notes; the commits after it change the specification,
-the ECO stage and its configuration, the ECO description, the pending
-list and the records of the run.
+HOME) passed on clean checkouts of 145d08d, which has the RTL, the test
+steps and the case notes, and of 0ea68b0, which adds the specification,
+the ECO stage's change, the ECO description and configuration, the
+pending list and the records of the run; the commit after it changes the
+README only.
 
 The case `reset_feedback` (core resets while an accepted feedback beat
 waits behind the beat being counted; DMAP reference model, "Use") runs as
@@ -183,7 +184,9 @@ best, not PASS. These misses and weaknesses stay listed:
 - The base layout misses hold at FF by 3.7 and 2.7 ps on two scan paths
   whose capturing flops the ECO stage put behind new clock buffers; the
   metal-only ECO `eco/record_queue_hold.eco` mends them, outside `make
-  signoff`, which builds the base only. Setup at SS is +10.1 ps after the
+  signoff`, which builds the base only. It runs at commit 3222c16 or later
+  on the final database of `make signoff` at 14fdf20 with the ECO stage of
+  b0496bb (the base of rel-40a), and is not part of CI. Setup at SS is +10.1 ps after the
   ECO stage's second Vt swap (b0496bb).
 - The bounds of the record writer's queues (two header words, five sum
   words) and the time to CLOSED (21 cycles, 24 allowed) rest on the
@@ -199,8 +202,9 @@ best, not PASS. These misses and weaknesses stay listed:
   step 27.
 - The floorplan's utilization is 60.0%, the floorplan check's upper bound,
   after the queues' 2,723 cells.
-- The idle power ratio of 13.93% leaves 1.07 points (13.52% at rel-34a). In rel-24h's idle
-  run the clock buffers over registers that no gate shuts took 1.14 mW and
+- The idle power ratio of 13.93% leaves 1.07 points (13.52% at rel-34a).
+  In rel-24h's idle run the clock buffers over registers that no gate
+  shuts took 1.14 mW and
   those registers' clock pins 1.31 mW (1,102 SDFHx1); neither is changed
   by the idle power steps, and the tree builder still makes every other
   clock buffer a BUFx12 (`CTS_BUF_LIST`).
@@ -246,8 +250,8 @@ best, not PASS. These misses and weaknesses stay listed:
   `eco/trial_1_2_hold.eco` at commit f4a598f on the final database of
   commit 9ea7446's run with the spare gates' nets renamed as e47698f names
   them. Neither is part of `make signoff` or CI.
-- The sign-off bench takes twelve runs at most, so the tests of the three
-  faults are steps of `records` (13 to 15 and 16 to 24) and `updates` (8
+- The sign-off bench takes twelve runs at most, so the tests of the four
+  faults are steps of `records` (13 to 15 and 16 to 27) and `updates` (8
   to 12), not cases of their own, and the case `reset_feedback` runs as an
   extra bench: the bench and gatesim checks do not run it (so it has not
   run on a netlist), a `--release` run does not count it for coverage or
